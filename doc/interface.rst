@@ -1,0 +1,260 @@
+Hiiumaa-SDFEC interface
+=======================
+
+The block has two clock domains.
+The core domain (clk, rst_n) holds the LLR input, the hard-decision output, the chain and the counters.
+The AXI domain (axi_clk, axi_rst_n) holds the AXI4-Lite slave and the configuration registers.
+axi_clk rises on every second rising edge of clk, from the same source, and every path between the domains is timed as synchronous.
+Every output is driven from a register, except scan_out, which is driven by the last flip-flop of its scan chain.
+
+Ports
+-----
+
+.. table:: Ports
+
+   ====================== ===== ===== ========= ===================================================
+   Port                   Dir   Bits  Domain    Function
+   ====================== ===== ===== ========= ===================================================
+   clk                    in    1               core clock, 1.0 GHz
+   axi_clk                in    1               AXI clock, 500 MHz
+   rst_n                  in    1     async     core reset, active low
+   axi_rst_n              in    1     async     AXI reset, active low
+   llr_valid              in    1     core      LLR beat valid
+   llr_last               in    1     core      last beat of a codeword
+   llr_data               in    384   core      64 LLRs of 6 bits
+   llr_ready              out   1     core      LLR beat accepted
+   hd_valid               out   1     core      hard-decision or status beat valid
+   hd_last                out   1     core      status beat
+   hd_data                out   64    core      64 hard decisions, or the status
+   hd_ready               in    1     core      beat accepted
+   chain_w_valid          in    1     core      chain transfer from the west copy
+   chain_w_estimate       in    8     core      equalizer's pre-FEC error estimate
+   chain_w_depth          in    4     core      largest depth request so far
+   chain_w_iterations     in    8     core      iterations used so far
+   chain_e_valid          out   1     core      chain transfer to the east copy
+   chain_e_estimate       out   8     core      estimate, passed on
+   chain_e_depth          out   4     core      largest depth request including this copy
+   chain_e_iterations     out   8     core      iterations including this copy
+   s_axi_awaddr           in    12    AXI       write address (byte)
+   s_axi_awvalid          in    1     AXI
+   s_axi_awready          out   1     AXI
+   s_axi_wdata            in    32    AXI
+   s_axi_wstrb            in    4     AXI
+   s_axi_wvalid           in    1     AXI
+   s_axi_wready           out   1     AXI
+   s_axi_bresp            out   2     AXI       OKAY (0) or SLVERR (2)
+   s_axi_bvalid           out   1     AXI
+   s_axi_bready           in    1     AXI
+   s_axi_araddr           in    12    AXI       read address (byte)
+   s_axi_arvalid          in    1     AXI
+   s_axi_arready          out   1     AXI
+   s_axi_rdata            out   32    AXI
+   s_axi_rresp            out   2     AXI       OKAY (0) or SLVERR (2)
+   s_axi_rvalid           out   1     AXI
+   s_axi_rready           in    1     AXI
+   scan_en                in    1     static    scan shift enable
+   test_mode              in    1     static    test mode, holds internal resets inactive
+   scan_in                in    16    shift     scan chain inputs
+   scan_out               out   16    shift     scan chain outputs
+   ====================== ===== ===== ========= ===================================================
+
+A transfer on a valid and ready pair completes at a rising edge of the domain's clock at which both are high.
+In func mode scan_en and test_mode are 0.
+
+LLR input
+---------
+
+A codeword arrives as 24 beats.
+Beat k carries block column k, and llr_data[6j+5:6j] is the LLR of bit 64k + j.
+llr_last must be asserted on beat 23 and on no other beat.
+
+The ingress frames by count.
+It is either loading (counting beats 0 to 23 into the free slot) or discarding.
+
+- A beat with llr_last on beat 23 completes the codeword, which is decoded in its turn.
+- A beat with llr_last on beat 0 to 22 (early last) drops the partial codeword and counts one framing error. The next beat is beat 0.
+- Beat 23 without llr_last (late or missing last) drops the codeword, counts one framing error and starts discarding.
+- While discarding, every beat is accepted and dropped, up to and including the next beat with llr_last. The beat after it is beat 0.
+- After a core reset the ingress starts discarding, and counts no error.
+
+A dropped codeword leaves its slot free, and nothing of it reaches the decoder or the output.
+
+llr_ready is high in a cycle exactly when all of the following hold:
+
+- the core's port clear and domain reset are inactive;
+- the ingress is discarding, or a slot is free for loading;
+- the decoder does not write the posterior memory in the next cycle, in which the beat would be written.
+
+While the ingress is discarding, the last condition does not apply.
+The decoder writes in bursts of 18 cycles, in the second pass of each layer, so llr_ready falls for at most 18 consecutive cycles while a slot is free.
+A slot is free from the cycle after its last readout read until its beat 23 is accepted.
+After reset, both slots are free.
+
+Hard-decision output
+--------------------
+
+A decoded codeword leaves as 21 beats.
+Beat k (0 to 19) carries the hard decisions of block column k, with hd_data[j] the decision for bit 64k + j (1 for a negative posterior).
+Beat 20 is the status beat and carries hd_last.
+Codewords leave in the order in which their beat 23 was accepted.
+hd_ready can be held low for any time, and the readout then waits, and with it the decoder.
+
+.. table:: Status beat
+
+   ============= ==================================================================
+   hd_data bits  Field
+   ============= ==================================================================
+   3:0           iterations done (1 to 15)
+   7:4           cap in force when decoding stopped (1 to 15)
+   11:8          depth request from the governor table
+   12            syndrome clean: all 256 checks pass on the output
+   15:13         0
+   24:16         syndrome weight after iteration 1 (0 to 256)
+   31:25         0
+   39:32         estimate used by the governor
+   42:40         weight bin
+   45:43         estimate bin
+   63:46         0
+   ============= ==================================================================
+
+In steady state with hd_ready high and the next codeword loaded, the first beats of two consecutive codewords are 24 + 151 n cycles apart or less, where n is the second codeword's iterations, and exactly 151 cycles more for each further iteration.
+
+Chain
+-----
+
+Inputs are registered at every clk edge into the entry registers, and the exit registers drive the outputs.
+A transfer presented at the inputs before edge k appears at the outputs after edge k + 1.
+
+.. table:: Chain outputs
+
+   ==================== =======================================================================
+   Output               Value (inputs from two edges earlier)
+   ==================== =======================================================================
+   chain_e_valid        chain_w_valid
+   chain_e_estimate     chain_w_estimate
+   chain_e_depth        max(chain_w_depth, own depth)
+   chain_e_iterations   chain_w_iterations + own iterations, saturated at 255
+   ==================== =======================================================================
+
+The copy's own depth and iterations are those of its latest finished codeword, taken in the cycle in which the status beat is first presented (hd_valid and hd_last high), and held until the next status beat.
+They are 0 after a core reset until the first status beat, and are forced to 0 while the core's port clear or domain reset is asserted.
+Every transfer with chain_e_valid high therefore carries the latest codeword's values, not a sum over codewords, so eight copies reach at most 120 iterations.
+The outputs follow the inputs in every cycle, whatever chain_w_valid is.
+The entry and exit registers take no reset, and pass the chain through while the core is in reset.
+
+The estimate used by the governor is held from chain_w_estimate at each transfer with chain_w_valid high (in the cycle after the entry registers take it), and is 0 after a core reset.
+
+AXI4-Lite slave
+---------------
+
+The slave accepts one write at a time, with address and data together.
+When both s_axi_awvalid and s_axi_wvalid are high and no response is waiting, s_axi_awready and s_axi_wready rise together in the next cycle for exactly one cycle, so the transfer completes at the following edge.
+s_axi_bvalid rises in the cycle after the transfer and stays high until s_axi_bready.
+A read works alike: s_axi_arready rises for one cycle in the cycle after s_axi_arvalid is seen with no read data waiting, and s_axi_rvalid with s_axi_rdata and s_axi_rresp rises in the cycle after the transfer and stays until s_axi_rready.
+Read data is sampled at the edge that completes the address transfer.
+
+.. table:: Register map
+
+   ============ ==================== ===== ======== ============== ===========================================
+   Offset       Register             Kind  Domain   Reset          Fields
+   ============ ==================== ===== ======== ============== ===========================================
+   0x000        CONTROL              RW    AXI      0x0000_0008    3:0 default cap (0 acts as 1)
+   0x010-0x028  WEIGHT_THRESHOLD0-6  RW    AXI      see below      8:0 weight threshold
+   0x030-0x048  ESTIMATE_THRESHOLD0-6 RW   AXI      see below      7:0 estimate threshold
+   0x080        CODEWORDS            RC    core     0              31:0 status beats accepted
+   0x084        FAILURES             RC    core     0              31:0 status beats with syndrome clean = 0
+   0x088        ITERATIONS           RC    core     0              31:0 sum of iterations of accepted status beats
+   0x08C        FRAMING_ERRORS       RC    core     0              31:0 framing errors
+   0x100-0x13C  TABLE0-15            RW    AXI      0x0808_0808    four 8-bit entries
+   ============ ==================== ===== ======== ============== ===========================================
+
+Registers are 4 bytes apart.
+WEIGHT_THRESHOLD0 to 6 reset to 4, 8, 16, 24, 32, 48 and 64.
+ESTIMATE_THRESHOLD0 to 6 reset to 16, 32, 48, 64, 96, 128 and 192.
+Bits that no field names read 0 and ignore writes.
+TABLE word 2w + h holds the entries (w, 4h) to (w, 4h + 3) in bytes 0 to 3, for weight bin w and estimate bin 4h + b.
+An entry holds the cap in bits 3:0 and the depth request in bits 7:4.
+Writes to RW registers honour s_axi_wstrb by byte.
+The counters (kind RC) wrap at 2^32, count at the clk edge of the event, and are cleared by any write to their offset, whatever the strobes.
+A write to an unmapped offset, or a read from one, completes with SLVERR and read data 0.
+
+Resets
+------
+
+Each reset is synchronized into its own domain.
+The port clear of a domain acts from the second synchronizer stage and the domain reset from the last stage.
+The AXI domain reset follows its port clear by one axi_clk cycle, and the core domain reset follows its port clear by two clk cycles, which is one axi_clk cycle.
+The port clear stays asserted until the domain reset ends.
+A reset of one domain leaves the other domain running.
+
+.. table:: Reset timing, with the reset first sampled low at edge k of the domain's clock
+
+   ================================ =============================== ===============================
+   Event                            Core (clk edges)                AXI (axi_clk edges)
+   ================================ =============================== ===============================
+   port clear asserted              after k + 1                     after k + 1
+   ready and valid outputs low      after k + 2                     after k + 2
+   last edge a handshake completes  k + 2                           k + 2
+   domain registers take reset      from k + 4                      from k + 3
+   ================================ =============================== ===============================
+
+With the reset first sampled high at edge m, the port clear and the domain reset end after edge m + 3 in the core and after edge m + 2 in the AXI domain, and the domain runs from the next edge.
+
+.. table:: Core reset (rst_n) alone
+
+   ====================== =========================================================================
+   Item                   Effect
+   ====================== =========================================================================
+   llr_ready              low from the port clear until the domain reset ends
+   LLR beats              beats in the slots are lost, and the ingress starts discarding
+   decoding               stops, both slots become free, flag banks are cleared
+   hd_valid, hd_last      low from the port clear, and a codeword in progress is not completed
+   chain outputs          keep following the inputs, with the own depth and iterations at 0
+   estimate held          0
+   counters               0
+   AXI registers          unchanged
+   AXI to core addresses  neither ready is asserted for a core-domain offset (0x080 to 0x08C) while the core's port clear or domain reset is asserted
+   ====================== =========================================================================
+
+The AXI slave sees the core's port clear one AXI cycle before the core's domain reset acts.
+So an access to a core-domain offset that completes its address transfer at the last edge before the hold takes hold still completes with OKAY: a read returns the counter value sampled at that edge, and a clear lands in the reset.
+No access to a core-domain offset is left waiting for a response.
+
+.. table:: AXI reset (axi_rst_n) alone
+
+   ====================== =========================================================================
+   Item                   Effect
+   ====================== =========================================================================
+   AXI ready outputs      low from the port clear until the domain reset ends
+   bvalid, rvalid         low from the port clear, and an access in progress gets no response
+   AXI registers          take their reset values
+   decoding               continues with the reset values of CONTROL, the thresholds and the table
+   counters               unchanged
+   ====================== =========================================================================
+
+An access can start in the first cycle after either reset ends: the first ready rises in the cycle after the valid is seen.
+
+Requests that meet
+------------------
+
+.. table:: Collisions and their outcome
+
+   ============================================ ===================================================================
+   Requests                                     Outcome
+   ============================================ ===================================================================
+   ingress write and decoder write              the decoder has priority. llr_ready is low for a cycle whose beat would meet a decoder write, so they never meet
+   ingress write and readout read on a slot     a slot is free for loading only after its last readout read
+   posterior read and write of one word         never in one cycle, by the schedule in the plan
+   table or threshold write and lookup          the lookup samples at one clk edge. A write that completes at that edge or later is not seen, an earlier one is
+   counter read while counting                  the read returns the value before the edge that completes the address transfer
+   counter clear while counting                 the clear wins in the clk cycles of the AXI cycle after the write transfer, so events there are lost
+   read and write of one register at one edge   the read returns the value before the write
+   write address and read address at one edge   both complete, independently
+   ============================================ ===================================================================
+
+Scan
+----
+
+There are 16 scan chains, from scan_in[i] to scan_out[i], stitched by location after placement and balanced in length.
+In shift mode (scan_en and test_mode at 1) the chains shift at 100 MHz on both clocks.
+The chains are not part of the RTL, where scan_out is tied low.

@@ -1,0 +1,290 @@
+Hiiumaa-SDFEC design plan
+=========================
+
+Hiiumaa-SDFEC is one copy of the forward error correction stage of the modem DSP.
+It decodes a fixed rate 5/6 quasi-cyclic LDPC code with a layered offset min-sum schedule, stops on a clean syndrome or at an iteration cap, and sets that cap for each codeword from a programmable governor table.
+Eight copies are placed in a row between the equalizer and the deframer and are joined west to east by a registered chain.
+The block is a hard macro in the ASAP7 PDK, closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C, 5% OCV).
+
+This document is the specification of the block's function, schedule, floorplan and clocking.
+The ports, the status beat, the register map and the behaviour under reset are specified in :doc:`interface`.
+The arithmetic follows the reference dissertation, A. U. de Lucena, "Um estudo sobre a construção, desempenho e implementação em VHDL de códigos LDPC binários, irregulares e estruturados para aplicação em comunicações ópticas" (UNICAMP, 2015): section 2.1.2.1 for the circulant construction, section 2.1.4.3 for min-sum and step (e) of section 2.1.4.1 for the syndrome test.
+Its fully parallel decoder (chapter 3) is not followed.
+
+Code
+----
+
+The parity-check matrix H has 4 block rows and 24 block columns of 64 by 64 circulants, 72 of them nonzero (n = 1536, k = 1280, 256 checks).
+Block columns 0 to 19 carry information and columns 20 to 23 carry parity.
+
+A nonzero entry with shift s is the identity rotated right by s columns, so check i of the block row is connected to bit (i + s) mod 64 of the block column.
+The base matrix is fixed as follows (a dash is a zero block).
+
+.. table:: Base matrix shifts
+   :name: base-matrix
+
+   ===== === === === === === === === === === === === === === === === === === === === === === === === ===
+   row    0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15  16  17  18  19  20  21  22  23
+   ===== === === === === === === === === === === === === === === === === === === === === === === === ===
+   0      2   3   5   7  11   \-  13  17  19   \-  23  29  31   \-  37  41  43   \-  47  53   1   0   \-  \-
+   1     59  61   3   9  15  19   \-  25  33  37   \-  39  43  45   \-  63   3   9   \-  21   \-  0   0   \-
+   2     23  29  39   \-  53  63   1   \-  19  31  35   \-  41  47  59   \-   7  15  21   \-  0   \-  0   0
+   3     25  37  51  55   \-  57  11  27   \-  29  39  47   \-  63  13  35   \-  37  49   1   1   \-  \-  0
+   ===== === === === === === === === === === === === === === === === === === === === === === === === ===
+
+The table is built in three steps.
+
+1. The parity part is placed first.
+   Column 20 has weight three, with shift 1 in rows 0 and 3 and the identity in row 2.
+   Columns 21 to 23 form a dual diagonal of identities (rows 0 and 1, 1 and 2, 2 and 3).
+2. Information column c (3 to 19) has a zero block in row (c - 1) mod 4, and columns 0 to 2 have none.
+   Every block row then has exactly 18 nonzero blocks, and the information columns have weight 4 (columns 0 to 2) or 3.
+3. The 63 information entries are visited row by row and column by column, and each takes the next prime of the sequence 2, 3, 5, 7, 11 and so on, reduced modulo 64, as the prime construction of section 2.1.2.1 of the reference does.
+   A prime whose residue would close a 4-cycle with the entries already placed is skipped.
+   A 4-cycle exists where rows a and b and columns c and d are all nonzero and s(a,c) - s(a,d) + s(b,d) - s(b,c) = 0 modulo 64.
+   The primes 2 to 449 are used, and 24 of them are skipped (71, 113, 139 and others).
+
+The reference model rebuilds the table by these rules, compares it with the table above and rejects any base matrix that has a 4-cycle.
+
+The edges of block row r are numbered 0 to 17 in ascending column order.
+The edge index is the position that a check lane stores for its first minimum, so it needs 5 bits.
+
+Encoding, used only to generate test vectors, solves the dual diagonal directly.
+With lambda_r the sum over information columns of the rotated information words in row r, the parity words are p20 = lambda_0 + lambda_1 + lambda_2 + lambda_3, p21 = lambda_0 + rot(p20, 1), p22 = lambda_1 + p21 and p23 = lambda_2 + p20 + p22, where rot(v, s) has bit i equal to bit (i + s) mod 64 of v and the sums are bitwise exclusive OR.
+
+Arithmetic
+----------
+
+All values are two's complement unless stated.
+
+.. table:: Number formats
+
+   ==================== ======= =============================================================
+   Quantity             Bits    Range and rule
+   ==================== ======= =============================================================
+   input LLR            6       -32 to 31, positive for a likely 0
+   posterior P          8       -128 to 127, the input LLR sign-extended before iteration 1
+   variable message Q   8       Q = sat8(P - R_old)
+   check message R      5       sign and magnitude, magnitude 0 to 15
+   offset magnitude m   4       m = min(max(abs(Q) - 1, 0), 15)
+   new posterior        8       P_new = sat8(Q + R_new)
+   hard decision        1       the sign bit of P (1 when P is negative)
+   ==================== ======= =============================================================
+
+sat8 clamps to -128 and 127.
+The sign of Q is 1 when Q is negative and 0 otherwise, so Q = 0 counts as positive.
+
+Each check of the current layer is served by one check lane.
+During the first pass over a layer, each lane visits the layer's edges in ascending edge order, starting from min1 = min2 = 15, pos = 0 and a sign product sp = 0.
+For edge e with offset magnitude m and sign s of Q:
+
+- if m < min1, then min2 takes min1, min1 takes m and pos takes e;
+- otherwise, if m < min2, then min2 takes m;
+- sp takes sp XOR s.
+
+Ties keep the earlier edge.
+The stored minima are already the outgoing magnitudes, because the offset of one is applied before the comparison.
+The check message to edge e is R(e) = (-1)^(sp XOR s_e) * (e = pos ? min2 : min1), where s_e is the sign of Q on that edge in the same visit.
+R_old is the message of the layer's previous visit, which is zero in iteration 1.
+The four check values of a lane (min1, min2, pos and sp) take 14 bits.
+
+Decoding schedule
+-----------------
+
+A codeword is held as 24 words of 512 bits, one for each block column.
+Byte j of a word holds the posterior of bit j of the block column (memory lane j).
+Memory lane j of block column c feeds check lane (j - s) mod 64 for a block with shift s, so the forward shifter rotates a word down by s lanes and the reverse shifter rotates it back up.
+
+An iteration visits the layers (block rows) 0 to 3 in order.
+For each layer, the controller reads the layer's 18 columns twice in ascending column order.
+The first pass feeds the 64 check lanes, which form Q and find the new minima.
+The second pass forms Q again from the same posteriors, adds the new message and writes the column back.
+The pipeline from the read address at the macro pins to the write at the macro pins takes 6 cycles:
+
+.. table:: Posterior pipeline
+
+   ===== ===================================================================
+   Cycle Stage
+   ===== ===================================================================
+   t     read address and enable at the posterior macros
+   t+1   macro read, data registered beside the macros
+   t+2   forward shift by the block's shift, registered
+   t+3   lane stage 1: R_old, Q, registered
+   t+4   lane stage 2: minimum update (pass 1) or R_new and P_new (pass 2)
+   t+5   reverse shift, registered
+   t+6   write address, data and enable at the posterior macros
+   t+7   sign changes rotated into the syndrome flags, registered
+   ===== ===================================================================
+
+With the iteration's first read in cycle 0, layer r's first pass reads in cycles 36r to 36r + 17 and its second pass in cycles 36r + 18 to 36r + 35.
+No bubble is needed between layers.
+Layer r writes column c at 6 cycles after its second-pass read, and the next layer's first pass reads the same column at least 11 cycles after that write, for every column that two consecutive layers share (the base matrix above guarantees this margin with ascending order).
+The second pass needs the final minima from the first pass's last edge, which reach lane stage 2 one cycle ahead of the first edge of the second pass.
+
+The last read of an iteration is in cycle 143, its write in cycle 149 and its syndrome update is registered at the end of cycle 150.
+The stop decision is taken in cycle 150 from registered zero flags (see below), so the next read (layer 0 of the next iteration, or the first readout read) is presented in cycle 151.
+An iteration therefore takes exactly 151 cycles, against the budget of 176.
+
+.. table:: Cycle budgets
+
+   ======================== ========= ============ ==============================================
+   Item                     Budget    Planned      Derivation
+   ======================== ========= ============ ==============================================
+   iteration                176       151          144 reads, 6 cycles to the last write, 1 flag update
+   read-to-write latency    6         6            pipeline table above
+   swap                     24        at most 24   20 readout reads, then the slot switch
+   codeword at 3 iterations 614       at most 477  24 + 3 x 151
+   chain                    2         2            entry register, exit register
+   ======================== ========= ============ ==============================================
+
+The edge sign memory holds the sign of Q of every edge (72 words, one bit for each check lane, at address 18r + e).
+Both passes read the previous visit's signs to form R_old, and the second pass writes the new signs.
+The check memory holds the previous visit's check values of each layer as four words of 4-bit planes, and the lanes load the next layer's values while the current layer's second pass runs.
+
+Syndrome and stopping
+---------------------
+
+The syndrome unit holds two banks of 256 flags, one for each codeword slot.
+A bank equals H times the hard decisions of its slot.
+It is built while the slot loads, from the sign bits of the LLR beats, and kept up to date during decoding.
+Every posterior write XORs the change of its 64 sign bits, rotated by each connected block's shift, into the flags of up to four block rows.
+The ingress and the decoder never write in the same cycle, so they share the four 64-bit rotators.
+
+Decoding stops at the end of an iteration when all 256 flags are zero, or when the number of iterations done equals the codeword's cap.
+Each block row's zero flag is computed from the next flag values and registered with the flags, together with a cap-reached bit.
+These registers are duplicated for each macro group and each lane group.
+In the next cycle, each group ANDs its own copies and drives its own address multiplexer and lane controls, so the read address moves in the cycle after the iteration's last flag update.
+A decision register in between would make this path two cycles.
+
+Governor
+--------
+
+The governor maps the syndrome weight after iteration 1 and the equalizer's pre-FEC error estimate to the codeword's iteration cap and a depth request for the equalizer.
+
+- The weight (0 to 256) is counted from the flags at the end of iteration 1 by a pipelined adder tree.
+- The estimate (8 bits) is the value held from the last chain transfer with chain_w_valid asserted, and is 0 after a core reset.
+- Each of the two values is put into a bin from 0 to 7, equal to the number of its seven thresholds that it reaches or exceeds (value >= threshold).
+- Table entry (weight bin, estimate bin) gives the cap in bits 3:0 and the depth request in bits 7:4. A cap of 0 acts as 1.
+
+Until the lookup, the cap is the default cap register.
+The lookup samples the thresholds, the table and the held estimate 4 cycles after the end of iteration 1 (cycle 155 of the codeword's decoding), and its cap is in force from cycle 8 of iteration 2.
+If that cap is 1, iteration 2 is abandoned before it writes anything, and the result is exactly that of iteration 1, with one iteration reported.
+A codeword that stops after iteration 1 still completes its lookup, so every status beat carries a depth request.
+
+Ingress and egress
+------------------
+
+The posterior memory holds two codeword slots, at words 0 to 23 and 32 to 55.
+The decoder works in one slot.
+The ingress writes the next codeword's LLR beats, sign-extended to 8 bits, into the other slot in cycles in which the decoder does not write, so loading overlaps decoding.
+During an iteration the decoder writes in 72 of 151 cycles, in four bursts of 18, so 79 write cycles are free against 24 beats.
+
+A decoded slot is read out by the swap: 20 reads of the information columns, whose sign bits go through a small egress buffer to the hard-decision port as 20 beats, followed by one status beat.
+The slot is free for loading once its last readout read is done.
+If the egress buffer is full, the readout waits.
+The next codeword's first read follows the swap if that codeword is fully loaded, and otherwise waits for its last beat.
+A read and a write never meet on one address in one cycle: the ingress writes only a free slot, and within a slot the schedule above keeps every read at least 6 cycles from a write of the same word.
+
+Framing, llr_ready and the behaviour after errors and resets are specified in :doc:`interface`.
+
+Chain
+-----
+
+The chain carries the equalizer's estimate from west to east and accumulates the largest depth request and the sum of the iterations used.
+Its entry registers are at the west edge and its exit registers at the east edge, so a transfer takes exactly 2 cycles through each copy.
+Each copy adds the iterations and depth request of its latest finished codeword.
+The entry and exit registers take no reset, so one copy's reset does not cut the row.
+
+Units
+-----
+
+.. table:: Units
+
+   ================== =========================== =============================================== =============================
+   Unit               Module                      Function                                        Place
+   ================== =========================== =============================================== =============================
+   ingress, egress    ``sdfec_io``                LLR beats into the free slot, readout, status   spine, between LLR and hard-decision pins
+   controller         ``sdfec_ctrl``              layer and pass sequencing, H table, addresses   spine
+   forward shifter    ``sdfec_shift``             64 by 8-bit rotation into check-lane order      spine
+   reverse shifter    ``sdfec_shift``             the inverse rotation                            spine
+   check lane         ``sdfec_lane`` (64)         Q, offset, minima, new message and posterior    wings, 32 lanes each side
+   syndrome and stop  ``sdfec_syndrome``          two flag banks, four rotators, zero flags       spine
+   governor           ``sdfec_governor``          weight count, bins, table lookup, cap, depth    west end
+   chain              ``sdfec_chain``             entry and exit registers, maximum and sum       west and east edges
+   register file      ``sdfec_axi``               AXI4-Lite slave, thresholds, table, counters    west end, north
+   wrappers           ``ram_post``, ``ram_edge``, macros, clock gates, reset synchronizers        with their users
+                      ``ram_check``,
+                      ``clock_gate``,
+                      ``reset_sync``
+   ================== =========================== =============================================== =============================
+
+The lane count is the parameter ``LANES`` of the top.
+The first synthesis at 64 lanes sets it, as recorded in the run table.
+
+Memories
+--------
+
+.. table:: Memories
+
+   =================== ====================== ======== ================= ==============================================
+   Instance            Macro                  Words    Ports             Contents
+   =================== ====================== ======== ================= ==============================================
+   ``u_post[0..7]``    fakeregfile_64x64      64 x 64  1 read, 1 write   posteriors of memory lanes 8m to 8m+7
+   ``u_edge``          fakeregfile_128x64     128 x 64 1 read, 1 write   sign of Q of the 72 edges
+   ``u_check``         fakeram7_64x256        64 x 256 1 read or write   check values, 4 words a layer
+   =================== ====================== ======== ================= ==============================================
+
+The macros have a typical Liberty view only, so their timing at SS and FF carries a 10% derate, and every figure that rests on it is an estimate.
+The PDK ships no usable simulation model for these three macros, so the project's own models stand in ``sim/``.
+All macro read data is registered beside the macro, because the macro's clock-to-output (218 ps, 240 ps with the derate) leaves too little of the cycle for a shifter.
+
+Clocks, resets and modes
+------------------------
+
+.. table:: Clocks
+
+   ========== =========== ======================================================= ===========
+   Clock      Port        Functional                                              Scan shift
+   ========== =========== ======================================================= ===========
+   clk        clk         1.000 ns                                                10 ns
+   axi_clk    axi_clk     2.000 ns, rising on every second clk edge, same source  10 ns
+   ========== =========== ======================================================= ===========
+
+The two clocks are related, so paths between them are timed as synchronous with no synchronizer.
+The offset between the two clock pins, which the top's divider causes, is budgeted at 50 ps either way as inter-clock uncertainty in both modes.
+
+The resets rst_n and axi_rst_n are asynchronous and active low.
+Each enters its domain through a ``reset_sync`` of plain flip-flops without asynchronous clears: two synchronizer stages, then a chain of lead stages.
+The second stage drives the port clear, which clears the domain's ready and valid output registers.
+The last stage drives the domain reset, which every other flip-flop takes synchronously, so every flip-flop can be a scan cell.
+The core's synchronizer has two lead stages, so its domain reset follows the port clear by one AXI cycle, and the AXI synchronizer has one.
+The port clear therefore acts at least one cycle of the port's own clock before the logic behind the port takes reset, and no transfer completes on the edge at which that logic takes reset.
+
+The ``clock_gate`` wrapper opens its gate while its domain's reset is asserted, so every gated flip-flop sees the reset, and takes scan_en as its test enable.
+The chain's entry and exit registers take no reset.
+
+The modes are ``func`` and ``shift``.
+``shift`` holds scan_en and test_mode at 1, and ``func`` holds them at 0.
+test_mode holds every domain reset and port clear inactive, so scan capture does not depend on the reset synchronizers.
+Sixteen scan chains are stitched by location after the first global placement.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 5:1, its long side west to east, sized for 46% utilization of cells and macros at the first synthesis and fixed at RTL freeze.
+The first estimate is 350 by 70 um.
+
+The ten macros, the ingress and egress registers, both shifters, the syndrome unit and the controller form a spine at the centre.
+The 32 check lanes of each side fill the west and east wings.
+Only 256 bits of each direction of the column bus then leave the spine on each side, and the shifters' crossing wires stay inside the spine on the vertical layers, while the wing buses use the horizontal ones.
+The LLR pins lie on the north edge above the spine and the hard-decision pins on the south edge below it.
+The AXI pins are at the west end of the north edge, with the register file and governor beneath them.
+The chain's entry registers stand at the west edge and its exit registers at the east edge, at equal distance from the clock pins at the centre of the south edge, so the tree reaches both within 25 ps.
+The chain inputs carry a minimum input delay of 0, so each copy pads its own entry paths for hold against a twin that launches at the mean clock arrival.
+Macros are placed R0 or MY with their pins facing the logic they serve, on the manufacturing grid, with a keep-out halo and taps within 30 um of every cell.
+
+Signals route on M1 to M7.
+The grid uses M1 and M2 rails and M5, M6 and M7 straps, with straps over the macros to reach their M4 supply pins.
+The block's supply pins are its M7 straps, and the top's M8 and M9 mesh feeds them.
+
+The sizes derived from the first synthesis and placement are recorded in the run table and the README.
