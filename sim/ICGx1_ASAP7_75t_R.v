@@ -1,0 +1,18 @@
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg latched;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      latched <= ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & latched;
+
+endmodule
