@@ -1,0 +1,291 @@
+#!/usr/bin/env python3
+
+import argparse
+import re
+import sys
+
+import layout
+import outline
+
+SYNCHRONIZER_FIRST = re.compile(r"^u_(core|axi)_reset\.sync1\b")
+
+
+class Checks:
+    def __init__(self):
+        self.failed = 0
+
+    def item(self, name, good, detail):
+        print("%s %s: %s" % ("pass" if good else "FAIL", name, detail))
+        if not good:
+            self.failed += 1
+
+
+def layer_number(name):
+    match = re.fullmatch(r"M(\d+)", name)
+    if not match:
+        raise layout.LayoutError("%s is no metal layer" % name)
+    return int(match.group(1))
+
+
+def overlaps(first, second, margin=1e-6):
+    return (first[0] < second[2] - margin and second[0] < first[2] - margin and
+            first[1] < second[3] - margin and second[1] < first[3] - margin)
+
+
+def read_chains(path):
+    chains = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "chain" and len(words) == 5:
+                chains.append({"input": words[2], "output": words[3], "length": int(words[4]), "flops": []})
+            elif len(words) == 1 and chains and line.startswith("  "):
+                chains[-1]["flops"].append(words[0])
+            else:
+                raise layout.LayoutError("%s:%d: unreadable line" % (path, number))
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chain-count", type=int, required=True)
+    parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--aspect", type=float, required=True)
+    parser.add_argument("--halo", type=float, required=True)
+    parser.add_argument("--chain-strip", type=float, required=True)
+    parser.add_argument("--routing-layers", required=True)
+    parser.add_argument("--clock-layers", required=True)
+    parser.add_argument("--top-layer", required=True)
+    parser.add_argument("--placed-limit", type=float, default=0.70)
+    arguments = parser.parse_args()
+
+    checks = Checks()
+    technology, masters = layout.read_lef(arguments.lef)
+    design = layout.read_def(arguments.def_file, nets=True)
+    die_left, die_bottom, die_right, die_top = design.die
+    left, bottom, right, top = layout.core_box(design, technology)
+    core_area = (right - left) * (top - bottom)
+    middle_x = (die_left + die_right) / 2
+    unknown = sorted({component.master for component in design.components.values() if component.master not in masters})
+    if unknown:
+        raise layout.LayoutError("masters without LEF: %s" % ", ".join(unknown[:5]))
+
+    # outline
+    width, height = die_right - die_left, die_top - die_bottom
+    checks.item("outline", width > height and abs(width / height / arguments.aspect - 1) <= 0.1,
+                "die %.3f x %.3f um, %.2f to 1, long side west to east" % (width, height, width / height))
+    counts = outline.netlist_masters(arguments.netlist)
+    synthesized = sum(masters[name].width * masters[name].height * count for name, count in counts.items())
+    checks.item("utilization", abs(synthesized / core_area - arguments.utilization) <= 0.01,
+                "%.1f%% of the core for the synthesized cells and macros, target %.0f%%"
+                % (100 * synthesized / core_area, 100 * arguments.utilization))
+    unplaced = [component.name for component in design.components.values() if component.status == "UNPLACED"]
+    placed = sum(masters[component.master].width * masters[component.master].height
+                 for component in design.components.values())
+    checks.item("placed utilization", not unplaced and placed / core_area <= arguments.placed_limit,
+                "%.1f%% with scan, taps and buffers, at most %.0f%%; %d unplaced"
+                % (100 * placed / core_area, 100 * arguments.placed_limit, len(unplaced)))
+
+    # macros
+    macros = [component for component in design.components.values() if masters[component.master].cls.startswith("BLOCK")]
+    posteriors = design.find(master="fakeregfile_64x64", name="gen_post[[]*[]].u_post.u_macro")
+    ends = design.find(master="fakeram7_64x256", name="u_check.u_macro") + design.find(master="fakeregfile_128x64", name="u_edge.u_macro")
+    checks.item("macro count", len(macros) == 10 and len(posteriors) == 8 and len(ends) == 2,
+                "%d macros, %d posterior, %d at the spine ends" % (len(macros), len(posteriors), len(ends)))
+    boxes = {component.name: layout.placed_box(component, masters[component.master]) for component in macros}
+    for component in macros:
+        box = boxes[component.name]
+        orient = layout.DEF_ORIENT.get(component.orient, component.orient)
+        side = layout.facing(masters[component.master], component.orient)
+        centre = (box[0] + box[2]) / 2
+        if component in posteriors:
+            wanted = "E" if centre < middle_x else "W"
+        else:
+            wanted = "W" if centre < middle_x else "E"
+        inside = box[0] >= left and box[1] >= bottom and box[2] <= right and box[3] <= top
+        apart = not any(overlaps(box, other) for name, other in boxes.items() if name != component.name)
+        checks.item("macro %s" % component.name,
+                    component.status == "FIXED" and orient in ("R0", "MY") and side == wanted and inside and apart,
+                    "%s %s at %.3f %.3f, pins face %s (wanted %s), %s, %s"
+                    % (component.status, orient, component.x, component.y, side, wanted,
+                       "inside the core" if inside else "outside the core", "apart" if apart else "overlapping"))
+
+    # keep-outs
+    intruders = []
+    for component in design.components.values():
+        if component.name in boxes:
+            continue
+        box = layout.placed_box(component, masters[component.master])
+        for name, macro in boxes.items():
+            grown = (macro[0] - arguments.halo, macro[1] - arguments.halo, macro[2] + arguments.halo, macro[3] + arguments.halo)
+            if overlaps(box, grown):
+                intruders.append("%s in %s" % (component.name, name))
+    checks.item("keep-outs", not intruders, "%d cells within %.2f um of a macro %s" % (len(intruders), arguments.halo, intruders[:3]))
+
+    # pins
+    spine_left = min(box[0] for box in boxes.values())
+    spine_right = max(box[2] for box in boxes.values())
+    top_layer = layer_number(arguments.top_layer)
+
+    def side_of(port):
+        if port.status not in ("FIXED", "PLACED"):
+            return "unplaced"
+        tolerance = 0.5
+        if port.y >= die_top - tolerance:
+            return "N"
+        if port.y <= die_bottom + tolerance:
+            return "S"
+        if port.x <= die_left + tolerance:
+            return "W"
+        if port.x >= die_right - tolerance:
+            return "E"
+        return "inside"
+
+    rules = [
+        ("llr", "llr_*", "N", lambda port: spine_left <= port.x <= spine_right, "above the spine"),
+        ("axi", "s_axi_*", "N", lambda port: port.x < spine_left, "at the west end"),
+        ("hard decisions", "hd_*", "S", lambda port: spine_left <= port.x <= spine_right, "below the spine"),
+        ("clocks and resets", "*clk", "S", lambda port: abs(port.x - middle_x) <= 0.05 * width, "at the middle"),
+        ("clocks and resets", "*rst_n", "S", lambda port: abs(port.x - middle_x) <= 0.05 * width, "at the middle"),
+        ("scan", "scan_*", "S", lambda port: True, ""),
+        ("test", "test_mode", "S", lambda port: True, ""),
+        ("chain in", "chain_w_*", "W", lambda port: True, ""),
+        ("chain out", "chain_e_*", "E", lambda port: True, ""),
+    ]
+    claimed = set()
+    for label, pattern, edge, where, wording in rules:
+        ports = design.ports_like(pattern)
+        wrong = [port.name for port in ports if side_of(port) != edge or not where(port)
+                 or layer_number(port.layer) > top_layer]
+        claimed.update(port.name for port in ports)
+        checks.item("pins %s" % pattern, ports and not wrong, "%d on the %s edge %s%s" % (
+            len(ports), {"N": "north", "S": "south", "W": "west", "E": "east"}[edge], wording,
+            ", misplaced: %s" % wrong[:4] if wrong else ""))
+    signals = [name for name, port in design.ports.items() if port.use not in ("POWER", "GROUND")]
+    stray = sorted(set(signals) - claimed)
+    checks.item("pins accounted", not stray, "%d signal ports, %d without a rule %s" % (len(signals), len(stray), stray[:4]))
+    unequal = []
+    for port in design.ports_like("chain_w_*"):
+        twin = design.ports.get(port.name.replace("chain_w_", "chain_e_"))
+        if twin is None or abs(twin.y - port.y) > 1e-6 or twin.layer != port.layer:
+            unequal.append(port.name)
+    checks.item("chain pin pairs", design.ports_like("chain_w_*") and not unequal,
+                "chain_e ports at the height and layer of their chain_w twins %s" % unequal[:4])
+
+    # chain registers and lanes
+    def centre(component):
+        box = layout.placed_box(component, masters[component.master])
+        return (box[0] + box[2]) / 2
+
+    entries = design.find(name="u_chain.entry_*")
+    exits = design.find(name="u_chain.exit_*")
+    far = [component.name for component in entries if centre(component) > left + arguments.chain_strip + 1] + \
+          [component.name for component in exits if centre(component) < right - arguments.chain_strip - 1]
+    checks.item("chain registers", entries and exits and not far,
+                "%d entry at the west edge, %d exit at the east edge %s" % (len(entries), len(exits), far[:4]))
+
+    # lanes are guided, not fenced: each lane's registers centre in its own wing, and none
+    # lies beyond the middle of the block
+    positions = {}
+    for component in design.find(name="gen_lane[[]*"):
+        lane = int(re.match(r"gen_lane\[(\d+)\]", component.name).group(1))
+        positions.setdefault(lane, []).append(centre(component))
+    off_centre = []
+    crossed = 0
+    for lane, places in sorted(positions.items()):
+        mean = sum(places) / len(places)
+        if (lane < 32 and mean > spine_left) or (lane >= 32 and mean < spine_right):
+            off_centre.append(lane)
+        crossed += sum(1 for x in places if (x > middle_x if lane < 32 else x < middle_x))
+    outside = sum(1 for lane, places in positions.items() for x in places
+                  if (x > spine_left if lane < 32 else x < spine_right))
+    checks.item("lane wings", len(positions) == 64 and not off_centre and not crossed,
+                "64 lanes centred in their wings %s, %d of %d registers outside the wing, %d beyond the middle"
+                % (off_centre[:4], outside, sum(len(places) for places in positions.values()), crossed))
+
+    # scan chains
+    chains = read_chains(arguments.chains)
+    lengths = [len(chain["flops"]) for chain in chains]
+    checks.item("chain count", len(chains) == arguments.chain_count, "%d chains" % len(chains))
+    checks.item("chain balance", lengths and max(lengths) - min(lengths) <= 1 and
+                all(len(chain["flops"]) == chain["length"] for chain in chains),
+                "lengths %d to %d" % (min(lengths or [0]), max(lengths or [0])))
+    ends = [chain["flops"][-1] for chain in chains if chain["flops"] and SYNCHRONIZER_FIRST.match(chain["flops"][-1])]
+    checks.item("chain ends", not ends, "no chain ends on a synchronizer's first stage %s" % ends)
+    scan_flops = {component.name for component in design.components.values() if component.master.startswith("SDFH")}
+    listed = [flop for chain in chains for flop in chain["flops"]]
+    checks.item("chain cover", set(listed) == scan_flops and len(listed) == len(scan_flops),
+                "%d scan flops, %d in chains" % (len(scan_flops), len(listed)))
+
+    pin_net = {}
+    for net, connections in design.nets.items():
+        for connection in connections:
+            pin_net[connection] = net
+    drivers = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            if instance != "PIN" and instance in design.components:
+                master = masters[design.components[instance].master]
+                if pin in master.pins and master.pins[pin].direction == "OUTPUT":
+                    drivers[net] = instance
+
+    def origin(net):
+        """The net behind any buffers that repair put in front of this one."""
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None or not design.components[driver].master.startswith("BUF"):
+                return net
+            net = pin_net.get((driver, "A"))
+        return None
+
+    broken = []
+    for chain in chains:
+        source = pin_net.get(("PIN", chain["input"]))
+        for flop in chain["flops"]:
+            if source is None or origin(pin_net.get((flop, "SI"))) != source:
+                broken.append("%s/SI" % flop)
+                break
+            source = pin_net.get((flop, "QN"))
+        else:
+            if source is None or origin(pin_net.get(("PIN", chain["output"]))) != source:
+                broken.append(chain["output"])
+    checks.item("chain wiring", chains and not broken,
+                "each chain wired from scan_in through SI and QN to scan_out, buffers allowed %s" % broken[:4])
+
+    # scan enable: every SE pin reaches the port through buffers alone
+    enable_net = pin_net.get(("PIN", "scan_en"))
+    unreached = sum(1 for flop in scan_flops if enable_net is None or origin(pin_net.get((flop, "SE"))) != enable_net)
+    checks.item("scan enable", enable_net and not unreached, "%d scan enables not fed from scan_en through buffers" % unreached)
+
+    # layers
+    signal = [layer_number(name) for name in arguments.routing_layers.split("-")]
+    clock = [layer_number(name) for name in arguments.clock_layers.split("-")]
+    checks.item("routing layers", 1 <= signal[0] <= signal[1] <= top_layer and 1 <= clock[0] <= clock[1] <= top_layer,
+                "signals %s, clocks %s, top %s" % (arguments.routing_layers, arguments.clock_layers, arguments.top_layer))
+    with open(arguments.def_file) as stream:
+        text = stream.read()
+    special = re.search(r"^SPECIALNETS \d+ ;(.*?)^END SPECIALNETS", text, re.S | re.M)
+    if not special:
+        raise layout.LayoutError("the DEF has no power grid")
+    grid_layers = sorted({int(number) for number in re.findall(r"\bM(\d+)\b", special.group(1))})
+    supply_pins = [port for port in design.ports.values() if port.use in ("POWER", "GROUND")]
+    checks.item("grid layers", grid_layers and max(grid_layers) <= top_layer and supply_pins and
+                all(layer_number(port.layer) == top_layer for port in supply_pins),
+                "grid on M%s, supply pins on %s" % (", M".join(map(str, grid_layers)), sorted({port.layer for port in supply_pins})))
+
+    print("%s: %d failed" % ("FAIL" if checks.failed else "PASS", checks.failed))
+    return 1 if checks.failed else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (layout.LayoutError, OSError, KeyError, ValueError) as error:
+        print("check_floorplan: %s" % error, file=sys.stderr)
+        sys.exit(1)

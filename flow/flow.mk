@@ -1,0 +1,183 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+PYTHON ?= python3
+
+export FLOW_BUILD := build/flow
+FILELIST ?= rtl/files.f
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+STAMP := $(PYTHON) flow/stamp.py
+STAGE_TIMEOUT := 1800
+
+RTL_SOURCES = $(shell sed -e 's/#.*//' -e 's://.*::' $(FILELIST))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256,$(PLATFORM_DIR)/lef/$(macro).lef)
+LEF_ARGUMENTS := $(foreach lef,$(LEFS),--lef $(lef))
+COMMON_TCL := flow/platform.tcl
+
+# synthesis
+SLVT_LIMIT := 0.28
+
+# floorplan: the die width is a multiple of the site and of every vertical pitch, so
+# abutted copies keep their tracks in step
+UTILIZATION := 0.46
+ASPECT := 5
+WIDTH_STEP := 1.728
+MARGIN_X := 1.728
+export ROUTING_LAYERS := M2-M7
+export CLOCK_LAYERS := M4-M7
+
+# macros and pins
+export MACRO_HALO := 1.08
+MACRO_CHANNEL := 4.32
+SPINE_MIDDLE := 21.6
+PIN_LAYER_VERTICAL := M5
+PIN_LAYER_HORIZONTAL := M4
+PIN_SPACING := 2
+PIN_CORNER := 2.0
+
+# placement
+export SCAN_CHAINS := 16
+export PLACE_DENSITY := 0.62
+export CHAIN_STRIP := 4.32
+export CHAIN_HEIGHT := 16.2
+
+# a stage runs its command with a log and a time limit, and adds its time to times.txt
+define run_stage
+	@mkdir -p $(FLOW_BUILD)/logs
+	@echo "== $(1)"
+	@start=$$(date +%s%N); \
+	if ! timeout $(STAGE_TIMEOUT) $(2) > $(FLOW_BUILD)/logs/$(1).log 2>&1; then \
+	  tail -n 30 $(FLOW_BUILD)/logs/$(1).log; echo "$(1) failed, see $(FLOW_BUILD)/logs/$(1).log"; exit 1; \
+	fi; \
+	printf '%-12s %6.1f s\n' $(1) $$(( ($$(date +%s%N) - start) / 1000000 ))e-3 | tee -a $(FLOW_BUILD)/logs/times.txt
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+$(FLOW_BUILD)/stamps/synth: $(FILELIST) FORCE
+	@$(STAMP) $@ $(FILELIST) $(RTL_SOURCES) $(SDC_FILES) tools/synth.tcl "tool=$(SYNTH_VERSION)"
+
+$(FLOW_BUILD)/synth/sdfec.v: $(FLOW_BUILD)/stamps/synth
+	@mkdir -p $(FLOW_BUILD)/synth
+	$(call run_stage,synth,$(SYNTH) $(FILELIST) constraints/sdfec_func.sdc $(FLOW_BUILD)/synth)
+
+# threshold voltage shares, with SLVT held to its limit
+$(FLOW_BUILD)/synth/cells.txt: $(FLOW_BUILD)/synth/sdfec.v flow/cell_report.py
+	$(PYTHON) flow/cell_report.py $< --slvt-limit $(SLVT_LIMIT) --report $@.new
+	@mv $@.new $@
+
+# cell counts with the major modules kept apart, for the record only
+$(FLOW_BUILD)/synth_modules/module_usage.txt: $(FLOW_BUILD)/stamps/synth
+	@mkdir -p $(FLOW_BUILD)/synth_modules
+	$(call run_stage,synth_modules,$(SYNTH) $(FILELIST) constraints/sdfec_func.sdc $(FLOW_BUILD)/synth_modules modules)
+
+# floorplan
+$(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/synth/sdfec.v FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) $(COMMON_TCL) flow/floorplan.tcl flow/outline.py flow/layout.py \
+	  "tool=$(LAYOUT_VERSION)" "utilization=$(UTILIZATION)" "aspect=$(ASPECT)" "width_step=$(WIDTH_STEP)" \
+	  "margin_x=$(MARGIN_X)" "routing=$(ROUTING_LAYERS) $(CLOCK_LAYERS)"
+
+$(FLOW_BUILD)/floorplan/sdfec.odb: $(FLOW_BUILD)/stamps/floorplan
+	@mkdir -p $(FLOW_BUILD)/floorplan
+	$(PYTHON) flow/outline.py --netlist $(FLOW_BUILD)/synth/sdfec.v $(LEF_ARGUMENTS) --utilization $(UTILIZATION) \
+	  --aspect $(ASPECT) --width-step $(WIDTH_STEP) --margin-x $(MARGIN_X) --tcl $(FLOW_BUILD)/floorplan/outline.tcl \
+	  | tee $(FLOW_BUILD)/floorplan/outline.txt
+	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+# macros
+$(FLOW_BUILD)/stamps/macros: $(FLOW_BUILD)/floorplan/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_TCL) flow/macros.tcl flow/place_macros.py flow/layout.py \
+	  "halo=$(MACRO_HALO)" "channel=$(MACRO_CHANNEL)" "middle=$(SPINE_MIDDLE)"
+
+$(FLOW_BUILD)/macros/sdfec.odb: $(FLOW_BUILD)/stamps/macros
+	@mkdir -p $(FLOW_BUILD)/macros
+	$(PYTHON) flow/place_macros.py --def $(FLOW_BUILD)/floorplan/sdfec.def $(LEF_ARGUMENTS) --halo $(MACRO_HALO) \
+	  --channel $(MACRO_CHANNEL) --middle $(SPINE_MIDDLE) --tcl $(FLOW_BUILD)/macros/macros.tcl | tee $(FLOW_BUILD)/macros/macros.txt
+	$(call run_stage,macros,$(LAYOUT) flow/macros.tcl)
+
+# pins
+$(FLOW_BUILD)/stamps/pins: $(FLOW_BUILD)/macros/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_TCL) flow/pins.tcl flow/place_pins.py flow/layout.py \
+	  "layers=$(PIN_LAYER_VERTICAL) $(PIN_LAYER_HORIZONTAL)" "spacing=$(PIN_SPACING)" "corner=$(PIN_CORNER)" "chains=$(SCAN_CHAINS)"
+
+$(FLOW_BUILD)/pins/sdfec.odb: $(FLOW_BUILD)/stamps/pins
+	@mkdir -p $(FLOW_BUILD)/pins
+	$(PYTHON) flow/place_pins.py --def $(FLOW_BUILD)/macros/sdfec.def $(LEF_ARGUMENTS) \
+	  --vertical-layer $(PIN_LAYER_VERTICAL) --horizontal-layer $(PIN_LAYER_HORIZONTAL) --spacing $(PIN_SPACING) \
+	  --corner $(PIN_CORNER) --chains $(SCAN_CHAINS) --tcl $(FLOW_BUILD)/pins/pins.tcl | tee $(FLOW_BUILD)/pins/pins.txt
+	$(call run_stage,pins,$(LAYOUT) flow/pins.tcl)
+
+# taps and power grid
+$(FLOW_BUILD)/stamps/pdn: $(FLOW_BUILD)/pins/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(COMMON_TCL) flow/pdn.tcl "halo=$(MACRO_HALO)"
+
+$(FLOW_BUILD)/pdn/sdfec.odb: $(FLOW_BUILD)/stamps/pdn
+	@mkdir -p $(FLOW_BUILD)/pdn
+	$(call run_stage,pdn,$(LAYOUT) flow/pdn.tcl)
+
+# scan swap, global placement, scan stitching
+$(FLOW_BUILD)/stamps/global: $(FLOW_BUILD)/pdn/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) $(COMMON_TCL) flow/place_global.tcl flow/scan_swap.tcl flow/regions.tcl \
+	  flow/scan_stitch.tcl "chains=$(SCAN_CHAINS)" "density=$(PLACE_DENSITY)" "strip=$(CHAIN_STRIP)" \
+	  "height=$(CHAIN_HEIGHT)" "halo=$(MACRO_HALO)"
+
+$(FLOW_BUILD)/global/sdfec.odb: $(FLOW_BUILD)/stamps/global
+	@mkdir -p $(FLOW_BUILD)/global
+	$(call run_stage,global,$(LAYOUT) flow/place_global.tcl)
+
+# detailed placement
+$(FLOW_BUILD)/stamps/detail: $(FLOW_BUILD)/global/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) $(COMMON_TCL) flow/place_detail.tcl
+
+$(FLOW_BUILD)/place/sdfec.odb: $(FLOW_BUILD)/stamps/detail
+	@mkdir -p $(FLOW_BUILD)/place
+	$(call run_stage,detail,$(LAYOUT) flow/place_detail.tcl)
+
+$(FLOW_BUILD)/place/cells.txt: $(FLOW_BUILD)/place/sdfec.odb flow/cell_report.py
+	$(PYTHON) flow/cell_report.py $(FLOW_BUILD)/place/sdfec.def --slvt-limit $(SLVT_LIMIT) --report $@.new
+	@mv $@.new $@
+
+# checks on the placed design: constraints, macros and supplies in the router, targets in Python
+$(FLOW_BUILD)/stamps/checks: $(FLOW_BUILD)/place/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(FLOW_BUILD)/global/scan_chains.txt $(SDC_FILES) $(COMMON_TCL) flow/checks.tcl \
+	  flow/check_floorplan.py flow/layout.py "targets=$(UTILIZATION) $(ASPECT) $(MACRO_HALO) $(CHAIN_STRIP) $(SCAN_CHAINS)" \
+	  "layers=$(ROUTING_LAYERS) $(CLOCK_LAYERS)"
+
+$(FLOW_BUILD)/checks/func.txt $(FLOW_BUILD)/checks/shift.txt: $(FLOW_BUILD)/checks/%.txt: $(FLOW_BUILD)/stamps/checks
+	@mkdir -p $(FLOW_BUILD)/checks
+	$(call run_stage,check_$*,env CHECK_MODE=$* CHECK_DB=$(FLOW_BUILD)/place/sdfec.odb CHECK_REPORT=$@.new $(LAYOUT) flow/checks.tcl)
+	@mv $@.new $@
+
+$(FLOW_BUILD)/checks/floorplan.txt: $(FLOW_BUILD)/stamps/checks
+	@mkdir -p $(FLOW_BUILD)/checks
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/place/sdfec.def $(LEF_ARGUMENTS) --netlist $(FLOW_BUILD)/synth/sdfec.v \
+	  --chains $(FLOW_BUILD)/global/scan_chains.txt --chain-count $(SCAN_CHAINS) --utilization $(UTILIZATION) --aspect $(ASPECT) \
+	  --halo $(MACRO_HALO) --chain-strip $(CHAIN_STRIP) --routing-layers $(ROUTING_LAYERS) --clock-layers $(CLOCK_LAYERS) \
+	  --top-layer M7 > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@grep -E '^(FAIL|PASS)' $@
+
+# timing, congestion and the picture
+# um of track in a square um of M2 to M7, from their pitches (25.9, 27.8, 20.8, 20.8, 15.6, 15.6)
+ROUTING_CAPACITY := 126
+REPORT_FILES := $(FLOW_BUILD)/reports/summary_func.txt $(FLOW_BUILD)/reports/summary_shift.txt
+
+$(FLOW_BUILD)/stamps/reports: $(FLOW_BUILD)/place/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) $(COMMON_TCL) flow/reports.tcl flow/picture.tcl flow/congestion_map.py flow/layout.py \
+	  "layers=$(ROUTING_LAYERS) $(CLOCK_LAYERS)"
+
+$(FLOW_BUILD)/reports/summary_%.txt: $(FLOW_BUILD)/stamps/reports
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(call run_stage,report_$*,env REPORT_MODE=$* $(LAYOUT) flow/reports.tcl)
+
+$(FLOW_BUILD)/reports/congestion.png: $(FLOW_BUILD)/reports/summary_func.txt
+	$(PYTHON) flow/congestion_map.py --report $(FLOW_BUILD)/reports/congestion.rpt --def $(FLOW_BUILD)/place/sdfec.def \
+	  $(LEF_ARGUMENTS) --capacity $(ROUTING_CAPACITY) --png $@
+
+$(FLOW_BUILD)/reports/sdfec.png: $(FLOW_BUILD)/stamps/reports
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(call run_stage,picture,env PICTURE_DEF=$(FLOW_BUILD)/place/sdfec.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 $(PICTURE) flow/picture.tcl)
