@@ -132,14 +132,14 @@ An iteration therefore takes exactly 151 cycles, against the budget of 176.
    ======================== ========= ============ ==============================================
    iteration                176       151          144 reads, 6 cycles to the last write, 1 flag update
    read-to-write latency    6         6            pipeline table above
-   swap                     24        at most 24   20 readout reads, then the slot switch
-   codeword at 3 iterations 614       at most 477  24 + 3 x 151
+   swap                     24        20           20 readout reads, the next codeword's first read follows
+   codeword at 3 iterations 614       473          20 + 3 x 151
    chain                    2         2            entry register, exit register
    ======================== ========= ============ ==============================================
 
 The edge sign memory holds the sign of Q of every edge (72 words, one bit for each check lane, at address 18r + e).
 Both passes read the previous visit's signs to form R_old, and the second pass writes the new signs.
-The check memory holds the previous visit's check values of each layer as four words of 4-bit planes, and the lanes load the next layer's values while the current layer's second pass runs.
+The check memory holds the previous visit's check values of each layer as four words of 4-bit planes (min1, min2, the low four bits of pos, and the sign product with the fifth bit of pos), and the lanes load the next layer's values while the current layer's second pass runs.
 
 Syndrome and stopping
 ---------------------
@@ -167,7 +167,7 @@ The governor maps the syndrome weight after iteration 1 and the equalizer's pre-
 - Table entry (weight bin, estimate bin) gives the cap in bits 3:0 and the depth request in bits 7:4. A cap of 0 acts as 1.
 
 Until the lookup, the cap is the default cap register.
-The lookup samples the thresholds, the table and the held estimate 4 cycles after the end of iteration 1 (cycle 155 of the codeword's decoding), and its cap is in force from cycle 8 of iteration 2.
+The lookup samples the thresholds, the table and the held estimate 4 cycles after the end of iteration 1 (cycle 155 of the codeword's decoding), and its cap is in force from cycle 155, which is cycle 4 of iteration 2.
 If that cap is 1, iteration 2 is abandoned before it writes anything, and the result is exactly that of iteration 1, with one iteration reported.
 A codeword that stops after iteration 1 still completes its lookup, so every status beat carries a depth request.
 
@@ -182,7 +182,7 @@ During an iteration the decoder writes in 72 of 151 cycles, in four bursts of 18
 A decoded slot is read out by the swap: 20 reads of the information columns, whose sign bits go through a small egress buffer to the hard-decision port as 20 beats, followed by one status beat.
 The slot is free for loading once its last readout read is done.
 If the egress buffer is full, the readout waits.
-The next codeword's first read follows the swap if that codeword is fully loaded, and otherwise waits for its last beat.
+The next codeword's first read comes in the cycle after the last readout read if that codeword is fully loaded, and otherwise two cycles after its beat 23 is accepted.
 A read and a write never meet on one address in one cycle: the ingress writes only a free slot, and within a slot the schedule above keeps every read at least 6 cycles from a write of the same word.
 
 Framing, llr_ready and the behaviour after errors and resets are specified in :doc:`interface`.
