@@ -175,7 +175,7 @@ Bits that no field names read 0 and ignore writes.
 TABLE word 2w + h holds the entries (w, 4h) to (w, 4h + 3) in bytes 0 to 3, for weight bin w and estimate bin 4h + b.
 An entry holds the cap in bits 3:0 and the depth request in bits 7:4.
 Writes to RW registers honour s_axi_wstrb by byte.
-The counters (kind RC) wrap at 2^32, count at the clk edge of the event, and are cleared by any write to their offset, whatever the strobes.
+The counters (kind RC) wrap at 2^32, count at the clk edge after the event, and are cleared by any write to their offset, whatever the strobes.
 A write to an unmapped offset, or a read from one, completes with SLVERR and read data 0.
 
 Resets
@@ -245,8 +245,8 @@ Requests that meet
    ingress write and decoder write              the decoder has priority. llr_ready is low for a cycle whose beat would meet a decoder write, so they never meet
    ingress write and readout read on a slot     a slot is free for loading only after its last readout read
    posterior read and write of one word         never in one cycle, by the schedule in the plan
-   table or threshold write and lookup          the lookup samples at one clk edge. A write that completes at that edge or later is not seen, an earlier one is
-   counter read while counting                  the read returns the value before the edge that completes the address transfer
+   table or threshold write and lookup          the lookup samples the thresholds at one clk edge and the table at the next. A write that completes at its edge or later is not seen, an earlier one is
+   counter read while counting                  the read returns the value before the edge that completes the address transfer, which holds the events up to two clk edges earlier
    counter clear while counting                 the clear wins in the clk cycles of the AXI cycle after the write transfer, so events there are lost
    read and write of one register at one edge   the read returns the value before the write
    write address and read address at one edge   both complete, independently

@@ -167,7 +167,7 @@ The governor maps the syndrome weight after iteration 1 and the equalizer's pre-
 - Table entry (weight bin, estimate bin) gives the cap in bits 3:0 and the depth request in bits 7:4. A cap of 0 acts as 1.
 
 Until the lookup, the cap is the default cap register.
-The lookup samples the thresholds, the table and the held estimate 4 cycles after the end of iteration 1 (cycle 155 of the codeword's decoding), and its cap is in force from cycle 155, which is cycle 4 of iteration 2.
+The lookup samples the thresholds and the held estimate at the end of cycle 153 of the codeword's decoding and the table at the end of cycle 154, and its cap is in force from cycle 155, which is cycle 4 of iteration 2.
 If that cap is 1, iteration 2 is abandoned before it writes anything, and the result is exactly that of iteration 1, with one iteration reported.
 A codeword that stops after iteration 1 still completes its lookup, so every status beat carries a depth request.
 

@@ -68,6 +68,10 @@ module sdfec_axi (
   logic [31:0] failures;
   logic [31:0] iterations;
   logic [31:0] framing_errors;
+  logic        codeword_event;
+  logic        failure_event;
+  logic [3:0]  iterations_event;
+  logic        framing_event;
 
   // offsets off the 4-byte grid are unmapped
   function automatic logic offset_mapped(input logic [11:0] offset);
@@ -177,11 +181,26 @@ module sdfec_axi (
     end
   end
 
+  // events are registered before counting, because the status beat's acceptance comes from the hd_ready pin
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      codeword_event <= 1'b0;
+      failure_event <= 1'b0;
+      iterations_event <= 4'd0;
+      framing_event <= 1'b0;
+    end else begin
+      codeword_event <= count_codeword;
+      failure_event <= count_failure;
+      iterations_event <= count_iterations;
+      framing_event <= count_framing;
+    end
+  end
+
   // counters
   always_ff @(posedge clk) begin
     if (core_reset || clear_request[0]) begin
       codewords <= 32'd0;
-    end else if (count_codeword) begin
+    end else if (codeword_event) begin
       codewords <= codewords + 32'd1;
     end
   end
@@ -189,7 +208,7 @@ module sdfec_axi (
   always_ff @(posedge clk) begin
     if (core_reset || clear_request[1]) begin
       failures <= 32'd0;
-    end else if (count_failure) begin
+    end else if (failure_event) begin
       failures <= failures + 32'd1;
     end
   end
@@ -197,15 +216,15 @@ module sdfec_axi (
   always_ff @(posedge clk) begin
     if (core_reset || clear_request[2]) begin
       iterations <= 32'd0;
-    end else if (count_codeword) begin
-      iterations <= iterations + {28'd0, count_iterations};
+    end else if (codeword_event) begin
+      iterations <= iterations + {28'd0, iterations_event};
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset || clear_request[3]) begin
       framing_errors <= 32'd0;
-    end else if (count_framing) begin
+    end else if (framing_event) begin
       framing_errors <= framing_errors + 32'd1;
     end
   end

@@ -29,6 +29,9 @@ module sdfec_governor (
   logic [3:0] step;
   logic [2:0] weight_level;
   logic [2:0] estimate_level;
+  logic [2:0] weight_level_held;
+  logic [2:0] estimate_level_held;
+  logic [7:0] estimate_held;
   logic [7:0] entry;
 
   // lookup four cycles after start
@@ -94,7 +97,7 @@ module sdfec_governor (
     end
   end
 
-  // bins and table entry from the values of the lookup cycle
+  // bins one cycle ahead of the table, to keep the 64:1 entry mux in a cycle of its own
   always_comb begin
     weight_level = 3'd0;
     estimate_level = 3'd0;
@@ -102,8 +105,21 @@ module sdfec_governor (
       weight_level = weight_level + {2'd0, weight >= weight_thresholds[9*k +: 9]};
       estimate_level = estimate_level + {2'd0, estimate >= estimate_thresholds[8*k +: 8]};
     end
-    entry = table_entries[{weight_level, estimate_level, 3'd0} +: 8];
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      weight_level_held <= 3'd0;
+      estimate_level_held <= 3'd0;
+      estimate_held <= 8'd0;
+    end else if (step[2]) begin
+      weight_level_held <= weight_level;
+      estimate_level_held <= estimate_level;
+      estimate_held <= estimate;
+    end
+  end
+
+  assign entry = table_entries[{weight_level_held, estimate_level_held, 3'd0} +: 8];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -118,9 +134,9 @@ module sdfec_governor (
       if (step[3]) begin
         cap <= (entry[3:0] == 4'd0) ? 4'd1 : entry[3:0];
         depth <= entry[7:4];
-        weight_bin <= weight_level;
-        estimate_bin <= estimate_level;
-        estimate_used <= estimate;
+        weight_bin <= weight_level_held;
+        estimate_bin <= estimate_level_held;
+        estimate_used <= estimate_held;
       end
     end
   end
