@@ -1,0 +1,37 @@
+Integration notes
+=================
+
+The macro ``sdfec`` is placed eight times in a row, west to east, with each copy's east edge abutting the next copy's west edge.
+The chain pins of the two edges lie at identical offsets and on identical layers, so chain_e_* of one copy meets chain_w_* of the next with no routing.
+The hand-off views are built by ``make handoff`` into ``build/handoff/``: GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF, the SDC of each mode and the pin order.
+
+Clocks
+------
+
+clk and axi_clk must come from the same source, with axi_clk rising on every second rising edge of clk.
+The block budgets 50 ps of offset between its two clock pins in either direction, as inter-clock uncertainty in both modes.
+The top must keep the divider's offset between the clk and axi_clk pins of every copy within that figure.
+
+The block's port budgets count from the mean clock arrival at its port registers.
+Each copy's chain entry registers and exit registers are clocked within 25 ps of each other, so copies abut with no clock tuning, provided that the top delivers clk to every copy's clock pin with the same latency.
+
+Chain
+-----
+
+A chain transfer takes exactly 2 cycles through each copy, so eight copies take 16 cycles from the west end to the east end.
+The chain inputs carry a minimum input delay of 0 in the block's own constraints, so every copy pads its own entry paths for hold against a twin that launches at the mean clock arrival.
+The west end of the row must drive chain_w_depth and chain_w_iterations to 0 and chain_w_valid with the equalizer's transfer schedule.
+
+Resets
+------
+
+rst_n and axi_rst_n are asynchronous and may be driven by the top's reset controller without synchronization.
+After a core reset, including power-up, the ingress discards LLR beats up to and including the next beat with llr_last, so the equalizer must frame its stream with llr_last from the start.
+
+Power
+-----
+
+The block's supply pins are its M7 straps, for the top's M8 and M9 mesh to drop onto.
+The M8 straps of the top must cross every M7 strap of the block.
+The block's static IR drop, measured from feed points at those crossings, is given in the README, and the top must budget its own mesh's share of the 2% limit on top of it.
+M8 and M9 are free over the block.
