@@ -21,6 +21,9 @@ GOVERNOR_ESTIMATE_THRESHOLDS = (16, 40, 64, 90, 100, 160, 250)
 GOVERNOR_DEFAULT_CAP = 6
 GOVERNOR_CAPS = (3, 0, 1, 2, 4, 6, 10, 15)
 TABLE_B_CAPS = (9, 5, 3, 0, 1, 15, 2, 4)
+CAP0_EBN0 = (4.5, 4.0, 3.5, 3.0, 2.5, 2.0, 1.5, 1.0)
+# codeword bit, parity column sent with the wrong sign, LLR of the other columns, LLR of that column
+CLAMP_WORDS = ((0, 21, 31, -30), (1, 23, -31, 29))
 
 
 class GenerationError(RuntimeError):
@@ -222,6 +225,50 @@ def governor_sets(decoder):
     return sets
 
 
+def cap0(decoder):
+    rng = np.random.default_rng(1006)
+    settings = Settings(default_cap=0)
+    words = []
+    weights = set()
+    for ebn0 in CAP0_EBN0:
+        while True:
+            word = draw(rng, ebn0)
+            uncapped = decoder.decode(word.llr, Settings())
+            if uncapped.iterations > 1 and uncapped.weight not in weights:
+                break
+        weights.add(uncapped.weight)
+        words.append(word)
+    decode_all(decoder, words, settings)
+    require(all(word.result.iterations == 1 and word.result.cap == 1 for word in words),
+            "a cap0 codeword ran past iteration 1")
+    return VectorSet("cap0", settings, words, "default cap 0",
+                     ["Eb/N0 from %.2f to %.2f dB, one codeword each" % (max(CAP0_EBN0), min(CAP0_EBN0)),
+                      "default cap 0, which acts as 1, and the reset table, whose cap of 8 would let each run on",
+                      "each codeword has a different nonzero weight after iteration 1"])
+
+
+def clamp(decoder):
+    settings = Settings()
+    words = []
+    for bit, column, strong, wrong in CLAMP_WORDS:
+        bits = np.full((code.BLOCK_COLUMNS, code.CIRCULANT), bit, dtype=np.uint8)
+        llr = np.full((code.BLOCK_COLUMNS, code.CIRCULANT), strong, dtype=np.int64)
+        llr[column] = wrong
+        words.append(Codeword(bits, llr.reshape(-1)))
+    require(not code.syndrome(words[-1].bits).any(), "the all-ones word is not a codeword")
+    decode_all(decoder, words, settings)
+
+    # the wrong column ends iteration 1 one step short of a wrong decision
+    for word, (bit, column, _, _) in zip(words, CLAMP_WORDS):
+        require(word.result.iterations == 1 and word.result.clean, "clamp codeword did not decode in one iteration")
+        posteriors = word.result.posteriors.reshape(code.BLOCK_COLUMNS, code.CIRCULANT)
+        require((posteriors[column] == -bit).all(), "clamp column does not end at %d" % -bit)
+    return VectorSet("clamp", settings, words, "reset values",
+                     ["the zero codeword with LLRs of 31 and column 21 at -30, and the all-ones codeword with "
+                      "LLRs of -31 and column 23 at 29",
+                      "every check of a layer sees the same magnitudes, most of them clamped at 15"])
+
+
 # files
 
 def write_set(directory, vectors):
@@ -337,6 +384,9 @@ The decode cycles are 24 + 151 n summed over the codewords of a set, where n is 
 The cap of a codeword that stops after iteration 1 is the default cap, because the lookup comes into force only in iteration 2.
 The edge16 codewords decode differently when the position of the first minimum is cut to 4 bits, and edge16.txt names the first layer visit at which the two results part.
 The governor and table_b sets hold the same codewords and thresholds and differ in the table.
+Every cap0 codeword stops after iteration 1, because a default cap of 0 acts as 1, and its hard decisions do not depend on the thresholds, the table or the estimate.
+The clamp codewords have the same LLR on every bit of a block column, so every check lane sees the same values.
+The parity column sent with the wrong sign ends iteration 1 at a posterior of 0 (zero codeword) or -1 (all-ones codeword), so a clamped magnitude below 15 in any one lane, for a positive Q in the first and a negative Q in the second, leaves a wrong decision and a second iteration.
 """
 
 
@@ -346,6 +396,7 @@ def generate(directory):
     decoder = LayeredDecoder()
     all_sets = [workload(decoder), clean(decoder), cap1(decoder), cap15(decoder), edge16(decoder)]
     all_sets += governor_sets(decoder)
+    all_sets += [cap0(decoder), clamp(decoder)]
     for vectors in all_sets:
         write_set(directory, vectors)
     rows = summary_rows(all_sets)

@@ -10,7 +10,7 @@ from .governor import RegisterFile, Settings, entry
 from .interface import RESET, Beat
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
-SETS = ("workload", "clean", "cap1", "cap15", "edge16", "governor", "table_b")
+SETS = ("workload", "clean", "cap1", "cap15", "edge16", "governor", "table_b", "cap0", "clamp")
 
 
 class CheckFailure(Exception):

@@ -6,7 +6,7 @@
 module sdfec_tb;
 
   // vector sets
-  localparam int SETS = 7;
+  localparam int SETS = 9;
   localparam int WORKLOAD = 0;
   localparam int CLEAN = 1;
   localparam int CAP1 = 2;
@@ -14,6 +14,8 @@ module sdfec_tb;
   localparam int EDGE16 = 4;
   localparam int GOVERNOR = 5;
   localparam int TABLE_B = 6;
+  localparam int CAP0 = 7;
+  localparam int CLAMP = 8;
   localparam int SET_CODEWORDS = 32;
   localparam int LLR_BEATS = 24;
   localparam int HD_BEATS = 21;
@@ -57,7 +59,7 @@ module sdfec_tb;
   localparam int DONE = 2;
   localparam int LOST = 3;
 
-  string set_names [SETS] = '{"workload", "clean", "cap1", "cap15", "edge16", "governor", "table_b"};
+  string set_names [SETS] = '{"workload", "clean", "cap1", "cap15", "edge16", "governor", "table_b", "cap0", "clamp"};
 
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
@@ -307,6 +309,8 @@ module sdfec_tb;
   int sent_last_edge [MAX_SENT];
   int sent_first_edge [MAX_SENT];
   int sent_iterations [MAX_SENT];
+  bit sent_own_status [MAX_SENT];
+  logic [63:0] sent_status [MAX_SENT];
   int burst = 0;
 
   // frames for the LLR driver
@@ -336,6 +340,7 @@ module sdfec_tb;
     sent_last_edge[id] = -1;
     sent_first_edge[id] = -1;
     sent_iterations[id] = 0;
+    sent_own_status[id] = 1'b0;
     return id;
   endfunction
 
@@ -388,6 +393,7 @@ module sdfec_tb;
   int counter_high [4];
   int clear_window_end [4];
   bit clear_pending [4];
+  int counter_events [4];
 
   // chain
   int estimate_hold = 0;
@@ -431,8 +437,13 @@ module sdfec_tb;
   logic [31:0] reset_value [1024];
   bit writable [1024];
 
-  function automatic bit core_offset(logic [11:0] address);
+  // an offset off the 4-byte grid is unmapped, but one inside the counter range may still wait out a core reset
+  function automatic bit core_range(logic [11:0] address);
     return address >= 12'h080 && address <= 12'h08F;
+  endfunction
+
+  function automatic bit core_offset(logic [11:0] address);
+    return core_range(address) && address[1:0] == 2'b00;
   endfunction
 
   function automatic int counter_index(logic [11:0] address);
@@ -440,7 +451,7 @@ module sdfec_tb;
   endfunction
 
   function automatic bit mapped(logic [11:0] address);
-    return writable[address[11:2]] || core_offset(address);
+    return address[1:0] == 2'b00 && (writable[address[11:2]] || core_offset(address));
   endfunction
 
   function automatic void shadow_reset();
@@ -480,6 +491,7 @@ module sdfec_tb;
       counter_high[index] = 0;
       clear_window_end[index] = -1;
       clear_pending[index] = 1'b0;
+      counter_events[index] = 0;
     end
   endtask
 
@@ -593,6 +605,8 @@ module sdfec_tb;
       end else begin
         id = expect_queue[0];
         expected = hd_beat(sent_expect[id], sent_index[id], expect_beat);
+        if (sent_own_status[id] && expect_beat == HD_BEATS - 1)
+          expected = sent_status[id];
         if (expect_beat == 0 && !first_presented) begin
           first_presented = 1'b1;
           first_beat_cycle = cycle;
@@ -634,11 +648,13 @@ module sdfec_tb;
       first_presented = 1'b0;
     end
 
-    // counter events, then the clears of this edge
-    count_event(0, status_accepted ? 1 : 0);
-    count_event(1, status_accepted && failed_status ? 1 : 0);
-    count_event(2, status_accepted ? status_count : 0);
-    count_event(3, framing_events);
+    // counters take the events of the previous edge, then the clears of this edge
+    for (int index = 0; index < 4; index++)
+      count_event(index, counter_events[index]);
+    counter_events[0] = status_accepted ? 1 : 0;
+    counter_events[1] = status_accepted && failed_status ? 1 : 0;
+    counter_events[2] = status_accepted ? status_count : 0;
+    counter_events[3] = framing_events;
     for (int index = 0; index < 4; index++)
       if (clear_pending[index]) begin
         counter_low[index] = 0;
@@ -759,6 +775,7 @@ module sdfec_tb;
       counter_low[index] = 0;
       counter_high[index] = 0;
       clear_window_end[index] = -1;
+      counter_events[index] = 0;
     end
   endfunction
 
@@ -888,7 +905,7 @@ module sdfec_tb;
         aw_wait_start = axi_cycle;
         aw_excused = 1'b0;
       end
-      if (s_axi_bvalid === 1'b1 || axi_excuse || (core_offset(s_axi_awaddr) && core_hold_window()))
+      if (s_axi_bvalid === 1'b1 || axi_excuse || (core_range(s_axi_awaddr) && core_hold_window()))
         aw_excused = 1'b1;
     end
     if (s_axi_arvalid) begin
@@ -896,7 +913,7 @@ module sdfec_tb;
         ar_wait_start = axi_cycle;
         ar_excused = 1'b0;
       end
-      if (s_axi_rvalid === 1'b1 || axi_excuse || (core_offset(s_axi_araddr) && core_hold_window()))
+      if (s_axi_rvalid === 1'b1 || axi_excuse || (core_range(s_axi_araddr) && core_hold_window()))
         ar_excused = 1'b1;
     end
 
@@ -998,6 +1015,7 @@ module sdfec_tb;
   int hd_left = 0;
   int hd_kind = 0;
   bit hd_level = 1'b1;
+  bit hd_flicker = 1'b0;
   int chain_mode = CHAIN_HOLD;
 
   initial begin : llr_driver
@@ -1037,13 +1055,20 @@ module sdfec_tb;
         if (first_beat_cycle == cycle && chance(hd_random, 50)) begin
           hd_level = 1'b0;
           hd_left = pick(hd_random, 1, 40);
+          hd_flicker = 1'b0;
         end else if (hd_left > 0) begin
           hd_left--;
         end else begin
           hd_kind = pick(hd_random, 0, 99);
-          hd_level = hd_kind < 60;
-          hd_left = hd_kind < 60 ? pick(hd_random, 1, 200) : hd_kind < 85 ? pick(hd_random, 1, 30) : pick(hd_random, 200, 1500);
+          hd_level = hd_kind < 40;
+          hd_flicker = hd_kind >= 40 && hd_kind < 80;
+          hd_left = hd_kind < 40 ? pick(hd_random, 1, 200) : hd_kind < 80 ? pick(hd_random, 20, 300) :
+                    hd_kind < 88 ? pick(hd_random, 1, 30) : pick(hd_random, 200, 1500);
         end
+
+        // stalls of a cycle or two fill the egress buffer at every occupancy
+        if (hd_flicker)
+          hd_level = chance(hd_random, 50);
         hd_ready = hd_level;
       end
     end
@@ -1574,14 +1599,100 @@ module sdfec_tb;
     for (int index = 0; index < set_size[TABLE_B]; index++)
       void'(send(TABLE_B, index));
     drain();
+
+    lookup_rounds(16);
     if (done_count != sent_count)
       fail($sformatf("%0d of %0d codewords decoded", done_count, sent_count));
+  endtask
+
+  // seven thresholds, exactly reached of them at or below the value, in random register order
+  task automatic draw_thresholds(int value, int reached, int highest, output int thresholds [7]);
+    int order [7];
+    for (int index = 0; index < 7; index++)
+      order[index] = index;
+    for (int index = 6; index > 0; index--) begin
+      int other = pick(sequence_random, 0, index);
+      int keep = order[index];
+      order[index] = order[other];
+      order[other] = keep;
+    end
+    for (int index = 0; index < 7; index++)
+      if (index < reached)
+        thresholds[order[index]] = index == 0 || chance(sequence_random, 30) ? value : pick(sequence_random, 0, value);
+      else
+        thresholds[order[index]] = index == reached && chance(sequence_random, 50) ? value + 1 : pick(sequence_random, value + 1, highest);
+  endtask
+
+  function automatic int bin_of(int value, logic [11:0] base);
+    int reached = 0;
+    for (int index = 0; index < 7; index++)
+      if (value >= int'(shadow[int'(base[11:2]) + index]))
+        reached++;
+    return reached;
+  endfunction
+
+  // the cap0 codewords stop after iteration 1 whatever the lookup gives, so the bench can expect the status
+  // under any thresholds, table and estimate from the register map
+  task automatic lookup_rounds(int rounds);
+    int weight_thresholds [7];
+    int estimate_thresholds [7];
+    int bins_seen [8];
+    int weight;
+    int estimate;
+    int weight_bin;
+    int estimate_bin;
+    int id;
+    logic [63:0] status;
+    logic [31:0] word;
+
+    apply_configuration(CAP0);
+    burst++;
+    send_set(CAP0);
+    drain();
+    for (int index = 0; index < 8; index++)
+      bins_seen[index] = 0;
+
+    for (int round = 0; round < rounds; round++) begin
+      int index = round % set_size[CAP0];
+      status = hd_beat(CAP0, index, HD_BEATS - 1);
+      weight = int'(status[24:16]);
+      estimate_bin = round % 8;
+      estimate = estimate_bin == 7 ? pick(sequence_random, 0, 255) : pick(sequence_random, 0, 254);
+      draw_thresholds(estimate, estimate_bin, 255, estimate_thresholds);
+      draw_thresholds(weight, pick(sequence_random, 0, 7), 511, weight_thresholds);
+      for (int threshold = 0; threshold < 7; threshold++) begin
+        write_register(WEIGHT_THRESHOLD + 12'(4 * threshold), 32'(weight_thresholds[threshold]));
+        write_register(ESTIMATE_THRESHOLD + 12'(4 * threshold), 32'(estimate_thresholds[threshold]));
+      end
+      for (int table_word = 0; table_word < 16; table_word++)
+        write_register(TABLE + 12'(4 * table_word), next_random(sequence_random));
+      estimate_hold = estimate;
+      steps(4);
+
+      weight_bin = bin_of(weight, WEIGHT_THRESHOLD);
+      estimate_bin = bin_of(estimate, ESTIMATE_THRESHOLD);
+      word = shadow[int'(TABLE[11:2]) + 2 * weight_bin + estimate_bin / 4];
+      status[11:8] = word[8 * (estimate_bin % 4) + 4 +: 4];
+      status[39:32] = 8'(estimate);
+      status[42:40] = 3'(weight_bin);
+      status[45:43] = 3'(estimate_bin);
+      bins_seen[estimate_bin]++;
+
+      id = send(CAP0, index);
+      sent_own_status[id] = 1'b1;
+      sent_status[id] = status;
+      drain();
+    end
+    for (int index = 0; index < 8; index++)
+      if (bins_seen[index] == 0)
+        fail($sformatf("bench: estimate bin %0d never looked up", index));
   endtask
 
   task automatic run_edge16();
     apply_configuration(EDGE16);
     burst++;
     send_set(EDGE16);
+    send_set(CLAMP);
     drain();
     apply_configuration(WORKLOAD);
     void'(send(WORKLOAD, 4));
@@ -2006,8 +2117,9 @@ module sdfec_tb;
     logic [31:0] value;
     logic [1:0] response;
     bit done;
-    logic [11:0] unmapped [14] = '{12'h004, 12'h008, 12'h00C, 12'h02C, 12'h04C, 12'h050, 12'h07C,
-                                   12'h090, 12'h0FC, 12'h140, 12'h200, 12'h800, 12'hFF0, 12'hFFC};
+    logic [11:0] unmapped [20] = '{12'h004, 12'h008, 12'h00C, 12'h02C, 12'h04C, 12'h050, 12'h07C,
+                                   12'h090, 12'h0FC, 12'h140, 12'h200, 12'h800, 12'hFF0, 12'hFFC,
+                                   12'h001, 12'h002, 12'h003, 12'h013, 12'h032, 12'h13F};
 
     // reset values
     check_all_registers();
@@ -2052,6 +2164,16 @@ module sdfec_tb;
     axi_write(TABLE + 12'h14, 32'h0506_0708, 4'hF, response, done);
     check_register(TABLE + 12'h10);
     check_register(TABLE + 12'h14);
+
+    // address and data parked on each register with both valids low write nothing
+    for (int word = 0; word < 1024; word++)
+      if (writable[word]) begin
+        s_axi_awaddr = 12'(word * 4 + pick(sequence_random, 0, 3));
+        s_axi_wdata = ~shadow[word];
+        s_axi_wstrb = 4'hF;
+        steps(4);
+      end
+    check_all_registers();
 
     // read and write of one register at one edge, then of two registers
     same_edge_access(TABLE + 12'h18, TABLE + 12'h18, 32'h1111_2222);
@@ -2126,6 +2248,15 @@ module sdfec_tb;
       counter_edge(offset, 1'b0);
       counter_edge(offset, 1'b1);
     end
+    for (int index = 0; index < 4; index++)
+      check_register(CODEWORDS + 12'(4 * index));
+
+    // offsets off the grid in the counter range neither read nor clear
+    for (int offset = 12'h081; offset <= 12'h08F; offset++)
+      if (offset % 4 != 0) begin
+        expect_read(12'(offset), 32'h0, SLVERR);
+        expect_write_response(12'(offset), 32'h0, 4'hF, SLVERR);
+      end
     for (int index = 0; index < 4; index++)
       check_register(CODEWORDS + 12'(4 * index));
     if (counter_low[0] == 0 || counter_high[2] == 0)

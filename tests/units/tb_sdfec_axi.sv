@@ -127,6 +127,8 @@ module tb_sdfec_axi;
   logic [31:0] model_table [16];
   logic [31:0] model_counter [4];
   int          clear_left [4];
+  logic        event_registered [4];
+  logic [3:0]  iterations_registered;
   logic        expect_write_ready;
   logic        expect_bvalid;
   logic [1:0]  expect_bresp;
@@ -300,22 +302,25 @@ module tb_sdfec_axi;
       end
     end
 
-    // counters: a clear from the last axi edge acts at this edge and the next
+    // counters take the events registered at the last edge, and a clear from
+    // the last axi edge acts at this edge and the next
     for (int i = 0; i < 4; i++) begin
-      counted[i] = (i == 0) ? count_codeword : (i == 1) ? count_failure : (i == 2) ? count_codeword : count_framing;
       if (core_reset) begin
         model_counter[i] = 32'd0;
       end else if (clear_left[i] > 0) begin
         model_counter[i] = 32'd0;
-      end else if (counted[i]) begin
-        model_counter[i] = model_counter[i] + ((i == 2) ? {28'd0, count_iterations} : 32'd1);
+      end else if (event_registered[i]) begin
+        model_counter[i] = model_counter[i] + ((i == 2) ? {28'd0, iterations_registered} : 32'd1);
       end
+      counted[i] = (i == 0) ? count_codeword : (i == 1) ? count_failure : (i == 2) ? count_codeword : count_framing;
+      event_registered[i] = counted[i] & ~core_reset;
       if (clear_left[i] > 0) begin
         clear_left[i]--;
       end else if (clear_left[i] < 0) begin
         clear_left[i] = 2;
       end
     end
+    iterations_registered = count_iterations;
   end
 
   // counter events, at random or not at all
@@ -478,7 +483,9 @@ module tb_sdfec_axi;
     event_rate = 0;
     for (int i = 0; i < 4; i++) begin
       clear_left[i] = 0;
+      event_registered[i] = 1'b0;
     end
+    iterations_registered = 4'd0;
     test_mode = 1'b0;
     rst_n = 1'b0;
     axi_rst_n = 1'b0;

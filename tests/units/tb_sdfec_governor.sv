@@ -21,6 +21,9 @@ module tb_sdfec_governor;
   int   errors;
   int   lookups;
   int   start_edge;
+  int   sampled_weight_level;
+  int   sampled_estimate_level;
+  logic [7:0] sampled_estimate;
   int   counted_weight;
   logic expect_done;
   logic results_valid;
@@ -98,14 +101,18 @@ module tb_sdfec_governor;
       start_edge = edges;
       results_valid = 1'b0;
       counted_weight = ones(flags);
-    end else if (start_edge >= 0 && edges == start_edge + 4) begin
-      // the lookup takes the thresholds, table and estimate of this edge
-      weight_level = 0;
-      estimate_level = 0;
+    end else if (start_edge >= 0 && edges == start_edge + 3) begin
+      // thresholds and estimate at this edge, the table at the next
+      sampled_weight_level = 0;
+      sampled_estimate_level = 0;
       for (int k = 0; k < 7; k++) begin
-        weight_level += (counted_weight >= int'(weight_thresholds[9*k +: 9])) ? 1 : 0;
-        estimate_level += (int'(estimate) >= int'(estimate_thresholds[8*k +: 8])) ? 1 : 0;
+        sampled_weight_level += (counted_weight >= int'(weight_thresholds[9*k +: 9])) ? 1 : 0;
+        sampled_estimate_level += (int'(estimate) >= int'(estimate_thresholds[8*k +: 8])) ? 1 : 0;
       end
+      sampled_estimate = estimate;
+    end else if (start_edge >= 0 && edges == start_edge + 4) begin
+      weight_level = sampled_weight_level;
+      estimate_level = sampled_estimate_level;
       entry = table_entries[8 * (8 * weight_level + estimate_level) +: 8];
       expect_done = 1'b1;
       results_valid = 1'b1;
@@ -114,7 +121,7 @@ module tb_sdfec_governor;
       expect_weight = 9'(counted_weight);
       expect_weight_bin = 3'(weight_level);
       expect_estimate_bin = 3'(estimate_level);
-      expect_estimate = estimate;
+      expect_estimate = sampled_estimate;
       bin_seen[weight_level][estimate_level]++;
       zero_caps += (entry[3:0] == 4'd0) ? 1 : 0;
       extreme_weights += (counted_weight == 0 || counted_weight == 256) ? 1 : 0;
