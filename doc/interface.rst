@@ -227,6 +227,7 @@ No access to a core-domain offset is left waiting for a response.
    ====================== =========================================================================
    AXI ready outputs      low from the port clear until the domain reset ends
    bvalid, rvalid         low from the port clear, and an access in progress gets no response
+   rdata, rresp, bresp    0 from the port clear until the first response after the reset
    AXI registers          take their reset values
    decoding               continues with the reset values of CONTROL, the thresholds and the table
    counters               unchanged

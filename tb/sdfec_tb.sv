@@ -2052,6 +2052,7 @@ module sdfec_tb;
     if (done)
       fail("the write in progress got a response across the AXI reset");
     wait_axi_running();
+    check_responses_cleared();
     access_after_axi_reset();
     check_all_registers();
 
@@ -2090,6 +2091,12 @@ module sdfec_tb;
     expect_read(CODEWORDS, 32'(count_before + 1));
     if (done_count != sent_count)
       fail($sformatf("%0d of %0d codewords decoded", done_count, sent_count));
+  endtask
+
+  // response fields read 0 from an AXI reset until the first response
+  task automatic check_responses_cleared();
+    if (s_axi_rdata !== 32'd0 || s_axi_rresp !== 2'b00 || s_axi_bresp !== 2'b00)
+      fail($sformatf("response fields after the AXI reset: rdata %h rresp %0d bresp %0d", s_axi_rdata, s_axi_rresp, s_axi_bresp));
   endtask
 
   // accesses in the first cycle after an AXI reset
