@@ -1,0 +1,27 @@
+# equivalence of the flow's netlists to the RTL
+EQUIV_BUILD := build/equiv
+
+# the libraries that synthesis maps to, slow corner, macros last
+EQUIV_NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_CELL_GROUPS = SEQ_%_SS_nldm_220123.lib INVBUF_%_SS_nldm_220122.lib.gz SIMPLE_%_SS_nldm_211120.lib.gz \
+  AO_%_SS_nldm_211120.lib.gz OA_%_SS_nldm_211120.lib.gz
+export EQUIV_LIBERTY = $(foreach vt,LVT RVT SLVT,$(patsubst %,$(EQUIV_NLDM)/asap7sc7p5t_%,$(subst %,$(vt),$(EQUIV_CELL_GROUPS)))) \
+  $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256,$(EQUIV_NLDM)/$(macro).lib)
+export EQUIV_FILES = rtl/files.f
+export EQUIV_TOP = sdfec
+export EQUIV_WALL = 1800
+export EQUIV_THREADS = 4
+
+EQUIV = tools/equiv.sh
+EQUIV_SYNTH_NETLIST = $(FLOW_BUILD)/synth/sdfec.v
+EQUIV_PLACED_NETLIST = $(CHECK_BUILD)/netlist/placed.v
+
+.PHONY: equiv-synth equiv-placed
+
+# the synthesized netlist has scan_out tied low, as the RTL does
+equiv-synth: $(EQUIV_SYNTH_NETLIST)
+	$(EQUIV) $(EQUIV_BUILD)/synth $<
+
+# after stitching, scan_out leaves the comparison and scan_en holds the flops in capture
+equiv-placed: $(EQUIV_PLACED_NETLIST)
+	$(EQUIV) $(EQUIV_BUILD)/placed $< --remove-port scan_out --constant scan_en=0
