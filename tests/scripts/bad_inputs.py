@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+
+import argparse
+import os
+import re
+import shutil
+import sys
+
+
+def replace_once(text, old, new, what):
+    if text.count(old) < 1:
+        sys.exit("bad_inputs: %s not found, so the input would not be bad" % what)
+    return text.replace(old, new, 1)
+
+
+def swapped_gate(source, target):
+    """A netlist whose first two-input AND is an OR."""
+    with open(source) as stream:
+        text = stream.read()
+    match = re.search(r"^(\s*)AND2x2_ASAP7_75t_(L|R|SL)(\s)", text, re.M)
+    if not match:
+        sys.exit("bad_inputs: no AND2x2 in %s" % source)
+    text = text[:match.start()] + "%sOR2x2_ASAP7_75t_%s%s" % match.groups() + text[match.end():]
+    with open(target, "w") as stream:
+        stream.write(text)
+
+
+def open_scan_enable(source, chains, target):
+    """A netlist in which one flop in the middle of chain 5 no longer shifts."""
+    with open(chains) as stream:
+        text = stream.read()
+    flops = re.search(r"^chain 5 .*?\n((?:  \S+\n)+)", text, re.M).group(1).split()
+    flop = flops[len(flops) // 2]
+    with open(source) as stream:
+        netlist = stream.read()
+    start = netlist.find("\\%s " % flop)
+    if start < 0:
+        sys.exit("bad_inputs: %s not in %s" % (flop, source))
+    end = netlist.index(";", start)
+    instance = re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", netlist[start:end], count=1)
+    if instance == netlist[start:end]:
+        sys.exit("bad_inputs: %s has no SE pin" % flop)
+    with open(target, "w") as stream:
+        stream.write(netlist[:start] + instance + netlist[end:])
+
+
+def ungated_reset(root, target):
+    """A copy of the RTL whose hd_valid register sits behind a clock gate that stays shut in reset."""
+    if os.path.exists(target):
+        shutil.rmtree(target)
+    for folder in ("rtl", "sim"):
+        shutil.copytree(os.path.join(root, folder), os.path.join(target, folder))
+    path = os.path.join(target, "rtl", "sdfec_io.sv")
+    with open(path) as stream:
+        text = stream.read()
+    text = replace_once(text, "always_ff @(posedge clk) begin\n    if (port_clear) begin\n      hd_valid <= 1'b0;",
+                        "always_ff @(posedge port_clock) begin\n    if (port_clear) begin\n      hd_valid <= 1'b0;",
+                        "the hd_valid register")
+    with open(path, "w") as stream:
+        stream.write(text)
+    path = os.path.join(target, "rtl", "clock_gate.sv")
+    with open(path) as stream:
+        text = stream.read()
+    text = replace_once(text, ".ENA  (enable | reset)", ".ENA  (enable)", "the opening in reset")
+    with open(path, "w") as stream:
+        stream.write(text)
+
+
+def narrow_rows(source, target):
+    """A DEF whose rows are cut to three quarters of their length, so the same cells fill more of the core."""
+    with open(source) as stream:
+        text = stream.read()
+
+    def shorten(match):
+        return "%s%d%s" % (match.group(1), int(match.group(2)) * 3 // 4, match.group(3))
+
+    text, count = re.subn(r"^(ROW\s+\S+\s+\S+\s+-?\d+\s+-?\d+\s+\S+\s+DO\s+)(\d+)(\s+BY)", shorten, text, flags=re.M)
+    if not count:
+        sys.exit("bad_inputs: no rows in %s" % source)
+    with open(target, "w") as stream:
+        stream.write(text)
+
+
+def all_slvt(source, target):
+    """A DEF in which every regular-threshold cell is its SLVT twin."""
+    with open(source) as stream:
+        text = stream.read()
+    head, body = text.split("\nCOMPONENTS ", 1)
+    components, tail = body.split("\nEND COMPONENTS", 1)
+    components = re.sub(r"_ASAP7_75t_R(\s)", r"_ASAP7_75t_SL\1", components)
+    with open(target, "w") as stream:
+        stream.write(head + "\nCOMPONENTS " + components + "\nEND COMPONENTS" + tail)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=["swapped-gate", "open-scan-enable", "ungated-reset", "narrow-rows", "all-slvt"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--chains")
+    arguments = parser.parse_args()
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.target)), exist_ok=True)
+    if arguments.kind == "swapped-gate":
+        swapped_gate(arguments.source, arguments.target)
+    elif arguments.kind == "open-scan-enable":
+        open_scan_enable(arguments.source, arguments.chains, arguments.target)
+    elif arguments.kind == "ungated-reset":
+        ungated_reset(arguments.source, arguments.target)
+    elif arguments.kind == "narrow-rows":
+        narrow_rows(arguments.source, arguments.target)
+    else:
+        all_slvt(arguments.source, arguments.target)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,88 @@
+#!/usr/bin/env bash
+# usage: tests/scripts/run.sh [CASE]..., started by make test-checks, which passes the tool commands on
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+bad=build/checks/bad
+make=(make --no-print-directory CHECK_BUILD=$bad/work)
+passed=0
+failed=0
+
+# a case passes when its command fails and prints the expected line
+expect_failure() {
+  local name=$1 expected=$2 log=$bad/$1.log
+  shift 2
+  "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -qE "$expected" "$log"; then
+    echo "PASS $name: $(grep -E "$expected" "$log" | head -n 1 | cut -c1-200)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name: exit $status, no line like '$expected', see $log"
+    failed=$((failed + 1))
+  fi
+}
+
+prepare() {
+  local name=$1
+  shift
+  if ! "$@" > "$bad/$name.prepare.log" 2>&1; then
+    echo "FAIL $name: the bad input was not made, see $bad/$name.prepare.log"
+    failed=$((failed + 1))
+    return 1
+  fi
+}
+
+mkdir -p $bad
+cases=("$@")
+[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout)
+
+for case in "${cases[@]}"; do
+  case $case in
+    equiv)
+      prepare equiv python3 tests/scripts/bad_inputs.py swapped-gate build/flow/synth/sdfec.v $bad/swapped_gate.v \
+        && expect_failure equiv '^FAIL equiv synth: not equivalent' \
+          "${make[@]}" equiv-synth EQUIV_SYNTH_NETLIST=$bad/swapped_gate.v EQUIV_BUILD=$bad/equiv ;;
+    scan)
+      prepare scan "${make[@]}" build/checks/netlist/placed.v CHECK_BUILD=build/checks \
+        && prepare scan python3 tests/scripts/bad_inputs.py open-scan-enable build/checks/netlist/placed.v \
+          $bad/open_scan_enable.v --chains build/flow/global/scan_chains.txt \
+        && expect_failure scan '^FAIL scan shift: .* failing chains \[5\]' \
+          "${make[@]}" check-scan-shift CHECK_NETLIST=$bad/open_scan_enable.v ;;
+    control)
+      prepare control python3 tests/scripts/bad_inputs.py ungated-reset . $bad/ungated_reset \
+        && expect_failure control '^FAIL control outputs after reset: [1-9].*hd_valid' \
+          "${make[@]}" check-control-known CHECK_RTL_ROOT=$bad/ungated_reset ;;
+    utilization)
+      prepare utilization python3 tests/scripts/bad_inputs.py narrow-rows build/flow/pdn/sdfec.def $bad/narrow_rows.def \
+        && expect_failure utilization '^FAIL utilization: [0-9.]+% at the floorplan' \
+          "${make[@]}" check-utilization CHECK_START_DEF=$bad/narrow_rows.def CHECK_PLACED_DEF=$bad/narrow_rows.def ;;
+    clock)
+      prepare clock env BAD_SOURCE=build/flow/cts/sdfec.odb BAD_TARGET=$bad/late_chain_clock.odb \
+          $LAYOUT tests/scripts/late_chain_clock.tcl \
+        && expect_failure clock '^FAIL clock tree: insertion/skew' \
+          "${make[@]}" check-clock-tree CHECK_CLOCK_DB=$bad/late_chain_clock.odb CHECK_CLOCK_SPEF= ;;
+    slvt)
+      prepare slvt python3 tests/scripts/bad_inputs.py all-slvt build/flow/place/sdfec.def $bad/all_slvt.def \
+        && expect_failure slvt '^FAIL SLVT share: SLVT [0-9.]+%' \
+          "${make[@]}" check-slvt CHECK_CELLS_DEF=$bad/all_slvt.def ;;
+    missing)
+      expect_failure missing '^FAIL SLVT share: cannot run: no file' \
+        "${make[@]}" check-slvt CHECK_CELLS_DEF=$bad/nothing.def ;;
+    unreadable)
+      prepare unreadable cp build/flow/global/scan_chains.txt $bad/unreadable_chains.txt \
+        && echo "chain of unknown form" >> $bad/unreadable_chains.txt \
+        && expect_failure unreadable '^FAIL scan shift: cannot run: .*unreadable line' \
+          "${make[@]}" check-scan-shift CHECK_CHAINS=$bad/unreadable_chains.txt ;;
+    timeout)
+      expect_failure timeout '^FAIL clock tree: cannot run: .*ran past 1 s' \
+        "${make[@]}" check-clock-tree CHECK_CLOCK_TIMEOUT=1 ;;
+    *)
+      echo "FAIL $case: no such case"
+      failed=$((failed + 1)) ;;
+  esac
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ] && [ $passed -gt 0 ]
