@@ -1,5 +1,7 @@
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
+include tools/equiv.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 
@@ -15,3 +17,49 @@ reports: $(REPORT_FILES) $(FLOW_BUILD)/reports/congestion.png $(FLOW_BUILD)/repo
 	@cat $(REPORT_FILES)
 
 flow-ci: $(FLOW_BUILD)/synth/cells.txt $(FLOW_BUILD)/place/cells.txt $(FLOW_BUILD)/checks/func.txt $(FLOW_BUILD)/checks/shift.txt $(FLOW_BUILD)/checks/floorplan.txt
+
+# equivalence of the synthesized and the placed netlist to the RTL
+.PHONY: equiv ci ci-function ci-early ci-model ci-units
+
+equiv: equiv-synth equiv-placed
+
+# the test of every landing
+CI_RUNS := build/signoff-runs
+CI_CORES := 4
+CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+
+# a partial sign-off run passes on the verdict SIGNOFF PARTIAL with no failed check
+define ci_signoff
+	@mkdir -p $(CI_RUNS)
+	signoff run signoff/sdfec.toml -j $(CI_CORES) $(1) --out $(CI_RUNS)/$(2) 2>&1 | tee $(CI_RUNS)/$(2).txt
+	@tail -n 1 $(CI_RUNS)/$(2).txt | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL' $(CI_RUNS)/$(2).txt \
+	  || { echo "$(2): no clean SIGNOFF PARTIAL"; exit 1; }
+endef
+
+ci: ci-function flow-ci equiv ci-early ci-model ci-units checks-placed
+
+ci-function:
+	$(call ci_signoff,--only $(CI_FUNCTION_CHECKS),ci-function)
+
+ci-early: $(FLOW_BUILD)/place/sdfec.odb
+	$(call ci_signoff,--early $(FLOW_BUILD)/place/sdfec.def,ci-early)
+
+ci-model:
+	$(PYTHON) -m model.selftest
+
+ci-units:
+	env SIMULATOR="$(SIMULATOR)" UNIT_BUILD=$(abspath $(CHECK_BUILD))/units tests/units/run.sh all
+
+# clock tree, routing, fill, GDS and the final netlist
+.PHONY: cts route final gds signoff
+
+cts: $(FLOW_BUILD)/cts/sdfec.odb
+
+route: $(FLOW_BUILD)/route_detail/sdfec.odb $(FLOW_BUILD)/repair/cells.txt $(FLOW_BUILD)/reports/route_congestion.png
+
+final: $(FLOW_BUILD)/final/sdfec.odb $(FLOW_BUILD)/final/sdfec.v $(FLOW_BUILD)/final/cells.txt $(FLOW_BUILD)/reports/routed.png
+
+gds: $(FLOW_BUILD)/final/sdfec.gds
+
+signoff: final gds
+	signoff run signoff/sdfec.toml

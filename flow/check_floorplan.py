@@ -190,8 +190,13 @@ def main():
     checks.item("chain registers", entries and exits and not far,
                 "%d entry at the west edge, %d exit at the east edge %s" % (len(entries), len(exits), far[:4]))
 
-    # lanes are guided, not fenced: each lane's registers centre in its own wing, and none
-    # lies beyond the middle of the block
+    # lanes are guided, not fenced: each lane's registers centre on its own side of the
+    # posterior macros, whose column bus is the one that must split in the spine, and none lies
+    # beyond the middle of the block. The check and edge memories at the spine's ends serve
+    # the lanes alone, so lanes may share their columns.
+    posterior = [box for name, box in boxes.items() if name.startswith("gen_post")]
+    bus_left = min(box[0] for box in posterior)
+    bus_right = max(box[2] for box in posterior)
     positions = {}
     for component in design.find(name="gen_lane[[]*"):
         lane = int(re.match(r"gen_lane\[(\d+)\]", component.name).group(1))
@@ -200,13 +205,13 @@ def main():
     crossed = 0
     for lane, places in sorted(positions.items()):
         mean = sum(places) / len(places)
-        if (lane < 32 and mean > spine_left) or (lane >= 32 and mean < spine_right):
+        if (lane < 32 and mean > bus_left) or (lane >= 32 and mean < bus_right):
             off_centre.append(lane)
         crossed += sum(1 for x in places if (x > middle_x if lane < 32 else x < middle_x))
     outside = sum(1 for lane, places in positions.items() for x in places
                   if (x > spine_left if lane < 32 else x < spine_right))
     checks.item("lane wings", len(positions) == 64 and not off_centre and not crossed,
-                "64 lanes centred in their wings %s, %d of %d registers outside the wing, %d beyond the middle"
+                "64 lanes centred beside the posterior macros %s, %d of %d registers beyond the spine's ends, %d beyond the middle"
                 % (off_centre[:4], outside, sum(len(places) for places in positions.values()), crossed))
 
     # scan chains

@@ -43,6 +43,37 @@ export PLACE_DENSITY := 0.62
 export CHAIN_STRIP := 4.32
 export CHAIN_HEIGHT := 16.2
 
+# clock tree: LVT buffers, wires priced on M5, where the trunk runs
+export CLOCK_WIRE_LAYER := M5
+export CLOCK_BUFFERS := BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CLOCK_MACRO_BUFFER := BUFx12f_ASAP7_75t_L
+export CHAIN_CLOCK_BUFFER := BUFx4f_ASAP7_75t_L
+export CLOCK_DELAY_BUFFER := BUFx4f_ASAP7_75t_L
+export AXI_CLOCK_TOLERANCE := 10
+CLOCK_SETTINGS = "clock=$(CLOCK_WIRE_LAYER) $(CLOCK_BUFFERS) $(CLOCK_ROOT_BUFFER) $(CLOCK_MACRO_BUFFER) $(CHAIN_CLOCK_BUFFER) $(CLOCK_DELAY_BUFFER)" \
+  "clock_limits=$(AXI_CLOCK_TOLERANCE) $(CLOCK_TREE_OPTIONS)"
+
+# timing repair at the slow and fast corners
+export SETUP_MARGIN := 10
+export HOLD_MARGIN := 15
+REPAIR_SETTINGS = "margins=$(SETUP_MARGIN) $(HOLD_MARGIN)"
+
+# routing: detailed routing starts only from a global route without overflow and with
+# setup and hold within these gates (ps)
+export ROUTING_ADJUSTMENT := 0
+export ROUTE_SETUP_GATE := 10
+export ROUTE_HOLD_GATE := 5
+export ROUTE_ITERATIONS := 64
+ROUTE_SETTINGS = "routing=$(ROUTING_LAYERS) $(CLOCK_LAYERS) $(ROUTING_ADJUSTMENT)" "gates=$(ROUTE_SETUP_GATE) $(ROUTE_HOLD_GATE)" \
+  "iterations=$(ROUTE_ITERATIONS)"
+
+# fill: every row, in fillers of each threshold, and none of them or the taps in the netlist
+export FILL_CELLS := $(foreach tag,L R SL,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
+export PHYSICAL_CELLS := FILLER*_ASAP7_75t_* TAPCELL*_ASAP7_75t_*
+CELL_GDS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256
+
 # a stage runs its command with a log and a time limit, and adds its time to times.txt
 define run_stage
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -181,3 +212,79 @@ $(FLOW_BUILD)/reports/congestion.png: $(FLOW_BUILD)/reports/summary_func.txt
 $(FLOW_BUILD)/reports/sdfec.png: $(FLOW_BUILD)/stamps/reports
 	@mkdir -p $(FLOW_BUILD)/reports
 	$(call run_stage,picture,env PICTURE_DEF=$(FLOW_BUILD)/place/sdfec.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 $(PICTURE) flow/picture.tcl)
+
+# clock tree
+$(FLOW_BUILD)/stamps/cts: $(FLOW_BUILD)/place/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) flow/corners.tcl flow/cts.tcl flow/clock_tools.tcl $(CLOCK_SETTINGS) \
+	  "layers=$(ROUTING_LAYERS) $(CLOCK_LAYERS)"
+
+$(FLOW_BUILD)/cts/sdfec.odb: $(FLOW_BUILD)/stamps/cts
+	@mkdir -p $(FLOW_BUILD)/cts
+	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
+
+# timing repair
+$(FLOW_BUILD)/stamps/repair: $(FLOW_BUILD)/cts/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) flow/corners.tcl flow/repair.tcl tools/repair_hook.tcl $(REPAIR_SETTINGS) \
+	  "clock=$(CLOCK_WIRE_LAYER)"
+
+$(FLOW_BUILD)/repair/sdfec.odb: $(FLOW_BUILD)/stamps/repair
+	@mkdir -p $(FLOW_BUILD)/repair
+	$(call run_stage,repair,$(LAYOUT) flow/repair.tcl)
+
+$(FLOW_BUILD)/repair/cells.txt: $(FLOW_BUILD)/repair/sdfec.odb flow/cell_report.py
+	$(PYTHON) flow/cell_report.py $(FLOW_BUILD)/repair/sdfec.def --slvt-limit $(SLVT_LIMIT) --report $@.new
+	@mv $@.new $@
+
+# global route, repair on its wires, and the gate to detailed routing
+$(FLOW_BUILD)/stamps/route_global: $(FLOW_BUILD)/repair/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) flow/corners.tcl flow/route_global.tcl $(REPAIR_SETTINGS) $(ROUTE_SETTINGS) \
+	  "clock=$(CLOCK_WIRE_LAYER)"
+
+$(FLOW_BUILD)/route_global/sdfec.odb: $(FLOW_BUILD)/stamps/route_global
+	@mkdir -p $(FLOW_BUILD)/route_global
+	$(call run_stage,route_global,$(LAYOUT) flow/route_global.tcl)
+
+$(FLOW_BUILD)/reports/route_congestion.png: $(FLOW_BUILD)/route_global/sdfec.odb flow/congestion_map.py
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(PYTHON) flow/congestion_map.py --report $(FLOW_BUILD)/route_global/congestion.rpt \
+	  --def $(FLOW_BUILD)/route_global/sdfec.def $(LEF_ARGUMENTS) --capacity $(ROUTING_CAPACITY) --png $@
+
+# detailed route, repair on extracted wires, and the router's own checks
+$(FLOW_BUILD)/stamps/route_detail: $(FLOW_BUILD)/route_global/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) flow/corners.tcl flow/route_detail.tcl $(REPAIR_SETTINGS) $(ROUTE_SETTINGS)
+
+$(FLOW_BUILD)/route_detail/sdfec.odb: $(FLOW_BUILD)/stamps/route_detail
+	@mkdir -p $(FLOW_BUILD)/route_detail
+	$(call run_stage,route_detail,$(LAYOUT) flow/route_detail.tcl)
+
+# fill
+$(FLOW_BUILD)/stamps/fill: $(FLOW_BUILD)/route_detail/sdfec.odb FORCE
+	@$(STAMP) $@ $< flow/corners.tcl flow/fill.tcl "fill=$(FILL_CELLS)"
+
+$(FLOW_BUILD)/fill/sdfec.odb: $(FLOW_BUILD)/stamps/fill
+	@mkdir -p $(FLOW_BUILD)/fill
+	$(call run_stage,fill,$(LAYOUT) flow/fill.tcl)
+
+# final database, DEF, timing on extracted wires and the netlist
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/fill/sdfec.odb FORCE
+	@$(STAMP) $@ $< $(SDC_FILES) flow/corners.tcl flow/final.tcl
+
+$(FLOW_BUILD)/final/sdfec.odb $(FLOW_BUILD)/final/sdfec.def &: $(FLOW_BUILD)/stamps/final
+	@mkdir -p $(FLOW_BUILD)/final
+	$(call run_stage,final,$(LAYOUT) flow/final.tcl)
+
+$(FLOW_BUILD)/final/cells.txt: $(FLOW_BUILD)/final/sdfec.def flow/cell_report.py
+	$(PYTHON) flow/cell_report.py $< --slvt-limit $(SLVT_LIMIT) --report $@.new
+	@mv $@.new $@
+
+$(FLOW_BUILD)/final/sdfec.v: $(FLOW_BUILD)/final/sdfec.odb flow/netlist.tcl
+	$(call run_stage,netlist,$(LAYOUT) flow/netlist.tcl)
+
+# GDS from the final DEF and the kit's cell layouts; the memories have none and stay black boxes
+$(FLOW_BUILD)/final/sdfec.gds: $(FLOW_BUILD)/final/sdfec.def flow/gds.py
+	$(call run_stage,gds,$(GDS_PYTHON) flow/gds.py --def $< $(LEF_ARGUMENTS) $(foreach gds,$(CELL_GDS),--cells $(gds)) \
+	  $(foreach macro,$(MACROS),--black-box $(macro)) --technology $(PLATFORM_DIR)/KLayout/asap7.lyt --top sdfec --gds $@)
+
+$(FLOW_BUILD)/reports/routed.png: $(FLOW_BUILD)/final/sdfec.def flow/picture.tcl
+	@mkdir -p $(FLOW_BUILD)/reports
+	$(call run_stage,routed_picture,env PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 $(PICTURE) flow/picture.tcl)

@@ -74,10 +74,17 @@ def main():
         placements.append((component, x, orient))
         cursor = x - (arguments.halo if facing_middle else arguments.channel)
 
+    # the macros' M4 pins lie on the 48 nm track pitch from their origin, so the origin must
+    # sit on a multiple of both that pitch and the row height (2.16 um), or the router
+    # finds every macro pin off its track grid
+    pin_pitch_nm = 48
+    row_nm = round(row_height * 1000)
+    origin_step = row_nm * pin_pitch_nm // math.gcd(row_nm, pin_pitch_nm) / 1000
+
     lines = []
     for component, x, orient in sorted(placements, key=lambda placement: placement[1]):
         master = masters[component.master]
-        y = snap(middle_y - master.height / 2, row_height)
+        y = snap(middle_y - master.height / 2, origin_step)
         if x - arguments.halo < left or x + master.width + arguments.halo > right:
             raise layout.LayoutError("%s does not fit in the core at x %.3f" % (component.name, x))
         if y - arguments.halo < bottom or y + master.height + arguments.halo > top:

@@ -1,10 +1,28 @@
 include = "signoff/sdfec.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/sdfec.v"
-def = "build/flow/final/sdfec.def"
-gds = "build/flow/final/sdfec.gds"
+synth = "$flow/synth/sdfec.v"
+def = "$flow/final/sdfec.def"
+gds = "$flow/final/sdfec.gds"
+
+# the top's M8 straps run every 20 um for each net, VDD at y = 13.21 + 20k um and VSS 10 um
+# off it, and drop onto the block's M7 straps (pitch 10.8 um) where they cross them
+[power]
+sources.VDD = [
+  ["M7", 4.368, 13.21], ["M7", 15.168, 13.21], ["M7", 25.968, 13.21], ["M7", 36.768, 13.21], ["M7", 47.568, 13.21], ["M7", 58.368, 13.21], ["M7", 69.168, 13.21], ["M7", 79.968, 13.21], ["M7", 90.768, 13.21], ["M7", 101.568, 13.21], ["M7", 112.368, 13.21], ["M7", 123.168, 13.21], ["M7", 133.968, 13.21], ["M7", 144.768, 13.21], ["M7", 155.568, 13.21], ["M7", 166.368, 13.21], ["M7", 177.168, 13.21], ["M7", 187.968, 13.21], ["M7", 198.768, 13.21], ["M7", 209.568, 13.21], ["M7", 220.368, 13.21], ["M7", 231.168, 13.21], ["M7", 241.968, 13.21], ["M7", 252.768, 13.21], ["M7", 263.568, 13.21], ["M7", 274.368, 13.21], ["M7", 285.168, 13.21], ["M7", 295.968, 13.21], ["M7", 306.768, 13.21], ["M7", 317.568, 13.21],
+  ["M7", 4.368, 33.21], ["M7", 15.168, 33.21], ["M7", 25.968, 33.21], ["M7", 36.768, 33.21], ["M7", 47.568, 33.21], ["M7", 58.368, 33.21], ["M7", 69.168, 33.21], ["M7", 79.968, 33.21], ["M7", 90.768, 33.21], ["M7", 101.568, 33.21], ["M7", 112.368, 33.21], ["M7", 123.168, 33.21], ["M7", 133.968, 33.21], ["M7", 144.768, 33.21], ["M7", 155.568, 33.21], ["M7", 166.368, 33.21], ["M7", 177.168, 33.21], ["M7", 187.968, 33.21], ["M7", 198.768, 33.21], ["M7", 209.568, 33.21], ["M7", 220.368, 33.21], ["M7", 231.168, 33.21], ["M7", 241.968, 33.21], ["M7", 252.768, 33.21], ["M7", 263.568, 33.21], ["M7", 274.368, 33.21], ["M7", 285.168, 33.21], ["M7", 295.968, 33.21], ["M7", 306.768, 33.21], ["M7", 317.568, 33.21],
+  ["M7", 4.368, 53.21], ["M7", 15.168, 53.21], ["M7", 25.968, 53.21], ["M7", 36.768, 53.21], ["M7", 47.568, 53.21], ["M7", 58.368, 53.21], ["M7", 69.168, 53.21], ["M7", 79.968, 53.21], ["M7", 90.768, 53.21], ["M7", 101.568, 53.21], ["M7", 112.368, 53.21], ["M7", 123.168, 53.21], ["M7", 133.968, 53.21], ["M7", 144.768, 53.21], ["M7", 155.568, 53.21], ["M7", 166.368, 53.21], ["M7", 177.168, 53.21], ["M7", 187.968, 53.21], ["M7", 198.768, 53.21], ["M7", 209.568, 53.21], ["M7", 220.368, 53.21], ["M7", 231.168, 53.21], ["M7", 241.968, 53.21], ["M7", 252.768, 53.21], ["M7", 263.568, 53.21], ["M7", 274.368, 53.21], ["M7", 285.168, 53.21], ["M7", 295.968, 53.21], ["M7", 306.768, 53.21], ["M7", 317.568, 53.21],
+]
+sources.VSS = [
+  ["M7", 3.728, 3.21], ["M7", 14.528, 3.21], ["M7", 25.328, 3.21], ["M7", 36.128, 3.21], ["M7", 46.928, 3.21], ["M7", 57.728, 3.21], ["M7", 68.528, 3.21], ["M7", 79.328, 3.21], ["M7", 90.128, 3.21], ["M7", 100.928, 3.21], ["M7", 111.728, 3.21], ["M7", 122.528, 3.21], ["M7", 133.328, 3.21], ["M7", 144.128, 3.21], ["M7", 154.928, 3.21], ["M7", 165.728, 3.21], ["M7", 176.528, 3.21], ["M7", 187.328, 3.21], ["M7", 198.128, 3.21], ["M7", 208.928, 3.21], ["M7", 219.728, 3.21], ["M7", 230.528, 3.21], ["M7", 241.328, 3.21], ["M7", 252.128, 3.21], ["M7", 262.928, 3.21], ["M7", 273.728, 3.21], ["M7", 284.528, 3.21], ["M7", 295.328, 3.21], ["M7", 306.128, 3.21], ["M7", 316.928, 3.21],
+  ["M7", 3.728, 23.21], ["M7", 14.528, 23.21], ["M7", 25.328, 23.21], ["M7", 36.128, 23.21], ["M7", 46.928, 23.21], ["M7", 57.728, 23.21], ["M7", 68.528, 23.21], ["M7", 79.328, 23.21], ["M7", 90.128, 23.21], ["M7", 100.928, 23.21], ["M7", 111.728, 23.21], ["M7", 122.528, 23.21], ["M7", 133.328, 23.21], ["M7", 144.128, 23.21], ["M7", 154.928, 23.21], ["M7", 165.728, 23.21], ["M7", 176.528, 23.21], ["M7", 187.328, 23.21], ["M7", 198.128, 23.21], ["M7", 208.928, 23.21], ["M7", 219.728, 23.21], ["M7", 230.528, 23.21], ["M7", 241.328, 23.21], ["M7", 252.128, 23.21], ["M7", 262.928, 23.21], ["M7", 273.728, 23.21], ["M7", 284.528, 23.21], ["M7", 295.328, 23.21], ["M7", 306.128, 23.21], ["M7", 316.928, 23.21],
+  ["M7", 3.728, 43.21], ["M7", 14.528, 43.21], ["M7", 25.328, 43.21], ["M7", 36.128, 43.21], ["M7", 46.928, 43.21], ["M7", 57.728, 43.21], ["M7", 68.528, 43.21], ["M7", 79.328, 43.21], ["M7", 90.128, 43.21], ["M7", 100.928, 43.21], ["M7", 111.728, 43.21], ["M7", 122.528, 43.21], ["M7", 133.328, 43.21], ["M7", 144.128, 43.21], ["M7", 154.928, 43.21], ["M7", 165.728, 43.21], ["M7", 176.528, 43.21], ["M7", 187.328, 43.21], ["M7", 198.128, 43.21], ["M7", 208.928, 43.21], ["M7", 219.728, 43.21], ["M7", 230.528, 43.21], ["M7", 241.328, 43.21], ["M7", 252.128, 43.21], ["M7", 262.928, 43.21], ["M7", 273.728, 43.21], ["M7", 284.528, 43.21], ["M7", 295.328, 43.21], ["M7", 306.128, 43.21], ["M7", 316.928, 43.21],
+  ["M7", 3.728, 63.21], ["M7", 14.528, 63.21], ["M7", 25.328, 63.21], ["M7", 36.128, 63.21], ["M7", 46.928, 63.21], ["M7", 57.728, 63.21], ["M7", 68.528, 63.21], ["M7", 79.328, 63.21], ["M7", 90.128, 63.21], ["M7", 100.928, 63.21], ["M7", 111.728, 63.21], ["M7", 122.528, 63.21], ["M7", 133.328, 63.21], ["M7", 144.128, 63.21], ["M7", 154.928, 63.21], ["M7", 165.728, 63.21], ["M7", 176.528, 63.21], ["M7", 187.328, 63.21], ["M7", 198.128, 63.21], ["M7", 208.928, 63.21], ["M7", 219.728, 63.21], ["M7", 230.528, 63.21], ["M7", 241.328, 63.21], ["M7", 252.128, 63.21], ["M7", 262.928, 63.21], ["M7", 273.728, 63.21], ["M7", 284.528, 63.21], ["M7", 295.328, 63.21], ["M7", 306.128, 63.21], ["M7", 316.928, 63.21],
+]
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -38,8 +56,48 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each entering its domain through reset_sync"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
+# clocks, resets and scan ports, which the specification gives no budget
+[[timing.port]]
+name = ["clk", "axi_clk", "rst_n", "axi_rst_n"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
 modes = ["shift"]
-reason = "test_mode holds the synchronizer outputs inactive and the synchronizer flops shift as scan cells"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name = ["llr_*", "hd_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["chain_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
