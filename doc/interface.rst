@@ -155,18 +155,18 @@ Read data is sampled at the edge that completes the address transfer.
 
 .. table:: Register map
 
-   ============ ==================== ===== ======== ============== ===========================================
-   Offset       Register             Kind  Domain   Reset          Fields
-   ============ ==================== ===== ======== ============== ===========================================
-   0x000        CONTROL              RW    AXI      0x0000_0008    3:0 default cap (0 acts as 1)
-   0x010-0x028  WEIGHT_THRESHOLD0-6  RW    AXI      see below      8:0 weight threshold
-   0x030-0x048  ESTIMATE_THRESHOLD0-6 RW   AXI      see below      7:0 estimate threshold
-   0x080        CODEWORDS            RC    core     0              31:0 status beats accepted
-   0x084        FAILURES             RC    core     0              31:0 status beats with syndrome clean = 0
-   0x088        ITERATIONS           RC    core     0              31:0 sum of iterations of accepted status beats
-   0x08C        FRAMING_ERRORS       RC    core     0              31:0 framing errors
-   0x100-0x13C  TABLE0-15            RW    AXI      0x0808_0808    four 8-bit entries
-   ============ ==================== ===== ======== ============== ===========================================
+   =========== ===================== ==== ====== =========== ===============================================
+   Offset      Register              Kind Domain Reset       Fields
+   =========== ===================== ==== ====== =========== ===============================================
+   0x000       CONTROL               RW   AXI    0x0000_0008 3:0 default cap (0 acts as 1)
+   0x010-0x028 WEIGHT_THRESHOLD0-6   RW   AXI    see below   8:0 weight threshold
+   0x030-0x048 ESTIMATE_THRESHOLD0-6 RW   AXI    see below   7:0 estimate threshold
+   0x080       CODEWORDS             RC   core   0           31:0 status beats accepted
+   0x084       FAILURES              RC   core   0           31:0 status beats with syndrome clean = 0
+   0x088       ITERATIONS            RC   core   0           31:0 sum of iterations of accepted status beats
+   0x08C       FRAMING_ERRORS        RC   core   0           31:0 framing errors
+   0x100-0x13C TABLE0-15             RW   AXI    0x0808_0808 four 8-bit entries
+   =========== ===================== ==== ====== =========== ===============================================
 
 Registers are 4 bytes apart.
 WEIGHT_THRESHOLD0 to 6 reset to 4, 8, 16, 24, 32, 48 and 64.

@@ -7,7 +7,7 @@ Eight copies are placed in a row between the equalizer and the deframer and are 
 The block is a hard macro in the ASAP7 PDK, closed at 1.0 GHz at the slow corner (SS, 0.63 V, 100 C, 5% OCV).
 
 This document is the specification of the block's function, schedule, floorplan and clocking.
-The ports, the status beat, the register map and the behaviour under reset are specified in :doc:`interface`.
+The ports, the status beat, the register map and the behaviour under reset are specified in ``interface.rst``.
 The arithmetic follows the reference dissertation, A. U. de Lucena, "Um estudo sobre a construção, desempenho e implementação em VHDL de códigos LDPC binários, irregulares e estruturados para aplicação em comunicações ópticas" (UNICAMP, 2015): section 2.1.2.1 for the circulant construction, section 2.1.4.3 for min-sum and step (e) of section 2.1.4.1 for the syndrome test.
 Its fully parallel decoder (chapter 3) is not followed.
 
@@ -23,14 +23,14 @@ The base matrix is fixed as follows (a dash is a zero block).
 .. table:: Base matrix shifts
    :name: base-matrix
 
-   ===== === === === === === === === === === === === === === === === === === === === === === === === ===
-   row    0   1   2   3   4   5   6   7   8   9   10  11  12  13  14  15  16  17  18  19  20  21  22  23
-   ===== === === === === === === === === === === === === === === === === === === === === === === === ===
-   0      2   3   5   7  11   \-  13  17  19   \-  23  29  31   \-  37  41  43   \-  47  53   1   0   \-  \-
-   1     59  61   3   9  15  19   \-  25  33  37   \-  39  43  45   \-  63   3   9   \-  21   \-  0   0   \-
-   2     23  29  39   \-  53  63   1   \-  19  31  35   \-  41  47  59   \-   7  15  21   \-  0   \-  0   0
-   3     25  37  51  55   \-  57  11  27   \-  29  39  47   \-  63  13  35   \-  37  49   1   1   \-  \-  0
-   ===== === === === === === === === === === === === === === === === === === === === === === === === ===
+   === == == == == == == == == == == == == == == == == == == == == == == == ==
+   row 0  1  2  3  4  5  6  7  8  9  10 11 12 13 14 15 16 17 18 19 20 21 22 23
+   === == == == == == == == == == == == == == == == == == == == == == == == ==
+   0   2  3  5  7  11 \- 13 17 19 \- 23 29 31 \- 37 41 43 \- 47 53 1  0  \- \-
+   1   59 61 3  9  15 19 \- 25 33 37 \- 39 43 45 \- 63 3  9  \- 21 \- 0  0  \-
+   2   23 29 39 \- 53 63 1  \- 19 31 35 \- 41 47 59 \- 7  15 21 \- 0  \- 0  0
+   3   25 37 51 55 \- 57 11 27 \- 29 39 47 \- 63 13 35 \- 37 49 1  1  \- \- 0
+   === == == == == == == == == == == == == == == == == == == == == == == == ==
 
 The table is built in three steps.
 
@@ -185,7 +185,7 @@ If the egress buffer is full, the readout waits.
 The next codeword's first read comes in the cycle after the last readout read if that codeword is fully loaded, and otherwise two cycles after its beat 23 is accepted.
 A read and a write never meet on one address in one cycle: the ingress writes only a free slot, and within a slot the schedule above keeps every read at least 6 cycles from a write of the same word.
 
-Framing, llr_ready and the behaviour after errors and resets are specified in :doc:`interface`.
+Framing, llr_ready and the behaviour after errors and resets are specified in ``interface.rst``.
 
 Chain
 -----

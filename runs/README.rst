@@ -11,8 +11,8 @@ The records of runs that decided something are in this folder.
    ==== ======== ============ ========= ======== ======== ========= ======== ===== ============ ===========================
    Run  Commit   Stage        WNS func  TNS func WNS hold Overflow  DRC      Cells Area um2     Record
    ==== ======== ============ ========= ======== ======== ========= ======== ===== ============ ===========================
-   1    6dec5ee  placement    -7.3 ps   -7.3 ps  -40.5 ps 0         not run  42319 10423        :doc:`01_trial_netlist`
-   2    0e19781  placement    +28.4 ps  0        -48.9 ps 0         not run  42528 10436        :doc:`02_counters_and_lookup`
+   1    6dec5ee  placement    -7.3 ps   -7.3 ps  -40.5 ps 0         not run  42319 10423        ``01_trial_netlist.rst``
+   2    0e19781  placement    +28.4 ps  0        -48.9 ps 0         not run  42528 10436        ``02_counters_and_lookup.rst``
    ==== ======== ============ ========= ======== ======== ========= ======== ===== ============ ===========================
 
 Cells are placed standard cells without taps or macros. Area is cells, taps and macros.
