@@ -8,11 +8,14 @@ The records of runs that decided something are in this folder.
 
 .. table:: Runs
 
-   ==== ======== ============ ========= ======== ======== ========= ======== ===== ============ ===========================
-   Run  Commit   Stage        WNS func  TNS func WNS hold Overflow  DRC      Cells Area um2     Record
-   ==== ======== ============ ========= ======== ======== ========= ======== ===== ============ ===========================
-   1    6dec5ee  placement    -7.3 ps   -7.3 ps  -40.5 ps 0         not run  42319 10423        ``01_trial_netlist.rst``
-   2    0e19781  placement    +28.4 ps  0        -48.9 ps 0         not run  42528 10436        ``02_counters_and_lookup.rst``
-   ==== ======== ============ ========= ======== ======== ========= ======== ===== ============ ===========================
+   === ======= ========= ======== ======== ======== ======== ======= ====== ======= ==============================
+   Run Commit  Stage     WNS func TNS func WNS hold Overflow DRC     Cells  Die um2 Record
+   === ======= ========= ======== ======== ======== ======== ======= ====== ======= ==============================
+   1   6dec5ee placement -7.3 ps  -7.3 ps  -40.5 ps 0        not run 42,319 21,288  ``01_trial_netlist.rst``
+   2   0e19781 placement +28.4 ps 0        -48.9 ps 0        not run 42,528 21,348  ``02_counters_and_lookup.rst``
+   3   d30a322 sign-off  +74.0 ps 0        +7.1 ps  0        0       49,792 21,348  ``03_first_routed.rst``
+   === ======= ========= ======== ======== ======== ======== ======= ====== ======= ==============================
 
-Cells are placed standard cells without taps or macros. Area is cells, taps and macros.
+Cells are placed standard cells without taps, fill or macros.
+Run 3 is timed by the sign-off at SS for setup and at FF for hold, with extracted parasitics, and its DRC count is the sign-off's.
+The figures of the last whole sign-off are in ``signoff.csv``, written by ``signoff run --record``.
