@@ -25,6 +25,8 @@ UTILIZATION := 0.46
 ASPECT := 5
 WIDTH_STEP := 1.728
 MARGIN_X := 1.728
+# outline fixed at RTL freeze: 46% utilization at about 5:1 gave this die for the frozen netlist
+DIE_SIZE := 321.408 66.420
 export ROUTING_LAYERS := M2-M7
 export CLOCK_LAYERS := M4-M7
 
@@ -110,12 +112,12 @@ $(FLOW_BUILD)/synth_modules/module_usage.txt: $(FLOW_BUILD)/stamps/synth
 $(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/synth/sdfec.v FORCE
 	@$(STAMP) $@ $< $(SDC_FILES) $(COMMON_TCL) flow/floorplan.tcl flow/outline.py flow/layout.py \
 	  "tool=$(LAYOUT_VERSION)" "utilization=$(UTILIZATION)" "aspect=$(ASPECT)" "width_step=$(WIDTH_STEP)" \
-	  "margin_x=$(MARGIN_X)" "routing=$(ROUTING_LAYERS) $(CLOCK_LAYERS)"
+	  "margin_x=$(MARGIN_X)" "die=$(DIE_SIZE)" "routing=$(ROUTING_LAYERS) $(CLOCK_LAYERS)"
 
 $(FLOW_BUILD)/floorplan/sdfec.odb: $(FLOW_BUILD)/stamps/floorplan
 	@mkdir -p $(FLOW_BUILD)/floorplan
 	$(PYTHON) flow/outline.py --netlist $(FLOW_BUILD)/synth/sdfec.v $(LEF_ARGUMENTS) --utilization $(UTILIZATION) \
-	  --aspect $(ASPECT) --width-step $(WIDTH_STEP) --margin-x $(MARGIN_X) --tcl $(FLOW_BUILD)/floorplan/outline.tcl \
+	  --aspect $(ASPECT) --width-step $(WIDTH_STEP) --margin-x $(MARGIN_X) --die $(DIE_SIZE) --tcl $(FLOW_BUILD)/floorplan/outline.tcl \
 	  | tee $(FLOW_BUILD)/floorplan/outline.txt
 	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
 

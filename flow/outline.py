@@ -37,6 +37,8 @@ def main():
     parser.add_argument("--width-step", type=float, required=True, help="die width is a multiple of this")
     parser.add_argument("--margin-rows", type=int, default=4)
     parser.add_argument("--margin-x", type=float, required=True)
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the frozen die, which replaces the sizing from utilization and aspect")
     parser.add_argument("--tcl", required=True)
     arguments = parser.parse_args()
 
@@ -55,12 +57,18 @@ def main():
     macros = sum(counts.values()) - cells
 
     # core from the target utilization, rows in pairs so rails alternate evenly
-    core_area = (cell_area + macro_area) / arguments.utilization
-    core_height = snap_up(math.sqrt(core_area / arguments.aspect), 2 * row_height)
     margin_y = arguments.margin_rows * row_height
-    die_width = snap_up(core_area / core_height + 2 * arguments.margin_x, arguments.width_step)
+    if arguments.die:
+        die_width, die_height = arguments.die
+        core_height = die_height - 2 * margin_y
+        if abs(core_height / (2 * row_height) - round(core_height / (2 * row_height))) > 1e-6:
+            raise layout.LayoutError("frozen die height %.3f gives no whole number of row pairs" % die_height)
+    else:
+        core_area = (cell_area + macro_area) / arguments.utilization
+        core_height = snap_up(math.sqrt(core_area / arguments.aspect), 2 * row_height)
+        die_width = snap_up(core_area / core_height + 2 * arguments.margin_x, arguments.width_step)
+        die_height = core_height + 2 * margin_y
     core_width = die_width - 2 * arguments.margin_x
-    die_height = core_height + 2 * margin_y
     if abs(core_width / site_width - round(core_width / site_width)) > 1e-6:
         raise layout.LayoutError("core width %.3f is no multiple of the site" % core_width)
 
