@@ -3,7 +3,8 @@ Integration notes
 
 The macro ``sdfec`` is placed eight times in a row, west to east, with each copy's east edge abutting the next copy's west edge.
 The chain pins of the two edges lie at identical offsets and on identical layers, so chain_e_* of one copy meets chain_w_* of the next with no routing.
-The hand-off views are built by ``make handoff`` into ``build/handoff/``: GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF, the SDC of each mode and the pin order.
+The flow writes the GDS, the final netlist, the SPEF and the routed DEF under ``build/flow/final/``, and the SDC of each mode stands in ``constraints/``.
+The LEF, the Liberty views at SS, TT and FF and the pin order are not built yet, so the two-copy timing across the chain has not been run.
 
 Clocks
 ------

@@ -18,12 +18,12 @@ Every other check passed: bench, gate simulation, coverage, mutants, equivalence
 
 .. table:: Slack by mode and corner (sign-off, extracted parasitics, 5% OCV)
 
-   ===== ======== ======== ======== ======== ======== ========
-   Mode  SS setup SS hold  TT setup TT hold  FF setup FF hold
-   ===== ======== ======== ======== ======== ======== ========
-   func  +74.0 ps +11.6 ps +206.8 ps +9.1 ps +279.7 ps +7.1 ps
+   ===== ========= ======== ========= ======= ========= =======
+   Mode  SS setup  SS hold  TT setup  TT hold FF setup  FF hold
+   ===== ========= ======== ========= ======= ========= =======
+   func  +74.0 ps  +11.6 ps +206.8 ps +9.1 ps +279.7 ps +7.1 ps
    shift +447.0 ps +11.6 ps +464.5 ps +9.1 ps +471.2 ps +7.1 ps
-   ===== ======== ======== ======== ======== ======== ========
+   ===== ========= ======== ========= ======= ========= =======
 
 TNS is 0 in every mode and corner.
 The clock tree gives a mean insertion of 217.9 ps at SS, 160.4 ps at TT and 128.5 ps at FF for clk (axi_clk 221.5, 165.3 and 132.6 ps), 29 ps of skew, 26 ps of clock slew at TT and 20 ps of port skew.
