@@ -61,5 +61,6 @@ final: $(FLOW_BUILD)/final/sdfec.odb $(FLOW_BUILD)/final/sdfec.v $(FLOW_BUILD)/f
 
 gds: $(FLOW_BUILD)/final/sdfec.gds
 
+# the sign-off verdict, then the project's own checks of what it does not measure
 signoff: final gds
-	signoff run signoff/sdfec.toml
+	signoff run signoff/sdfec.toml; verdict=$$?; $(MAKE) checks && exit $$verdict
