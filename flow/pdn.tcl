@@ -21,7 +21,9 @@ add_pdn_stripe -grid block -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid block -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+# M7 at 5.4 um puts a pair of straps over every posterior macro, so the macros no longer draw
+# their current sideways through M6. M7 carries little signal wire, while M6 is the busiest layer.
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}
@@ -33,7 +35,8 @@ add_pdn_connect -grid block -layers {M6 M7} -cut_pitch {0.078 0.078}
 # inside the row keep-out, so the core straps still reach the rails of the rows beside it.
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256} \
   -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# a strap every 1.35 um keeps the current short on the thin M4 pins, where a two-port draws 12 mA
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
