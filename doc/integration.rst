@@ -32,7 +32,7 @@ After a core reset, including power-up, the ingress discards LLR beats up to and
 Power
 -----
 
-The block's supply pins are its M7 straps, for the top's M8 and M9 mesh to drop onto.
-The M8 straps of the top must cross every M7 strap of the block.
-The block's static IR drop, measured from feed points at those crossings, is given in the README, and the top must budget its own mesh's share of the 2% limit on top of it.
+The block's supply pins are its vertical M7 straps, 0.544 um wide at a pitch of 5.4 um for each net, for the top's M8 and M9 mesh to drop onto.
+The drop was measured with the top's horizontal M8 straps every 20 um for each net (VDD at y = 13.21 + 20k um, VSS 10 um off it), fed at every crossing with a block strap.
+At that pitch the block's static drop is 1.36% on VDD and 1.08% on VSS (run 4 in the run table), so a top with M8 straps no sparser leaves 0.64% of the 2% limit to its own mesh.
 M8 and M9 are free over the block.
