@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 Each finding below was shown with a failing case, and the plan was changed where a fix is given.
 Findings 11 to 13 come from a second reading of the plan and the requirements.
 The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), model test, own check or sign-off run that covers each finding.
-The two-copy timing run of finding 8 is not built yet, and the ir check of finding 10 does not pass yet (see the README).
+The two-copy timing run of finding 8 is not built yet.
 
 .. table:: Findings
 
