@@ -44,4 +44,4 @@ The own checks pass on the same build: scan shift through the 16 chains, control
 The design has 48,460 placed cells at 54.0% utilization, and draws 110.9 mW in the workload run, 84.9 mW of it in the macros.
 
 The DRC deck ran on a sample of 47 windows, and the macros' timing and power rest on typical-only views, so those figures are estimates.
-This run was made on a build of the committed flow, not by ``make signoff`` from a clean checkout.
+This run was made on a build of the committed flow. ``make signoff`` from a clean checkout of 182c15d then rebuilt the design to GDS and gave SIGNOFF PASS with 29 checks passed, record among them, and its own checks passed.
