@@ -82,3 +82,9 @@ max = 24
 figure = "bench_chain_cycles"
 min = 2
 max = 2
+
+# outline fixed at RTL freeze: 321.408 by 66.420 um, 46% starting utilization at about 5:1
+[[goal]]
+figure = "die_area_um2"
+min = 21340
+max = 21356
