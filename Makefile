@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tools/equiv.mk
+include flow/handoff.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 
@@ -61,6 +62,11 @@ final: $(FLOW_BUILD)/final/sdfec.odb $(FLOW_BUILD)/final/sdfec.v $(FLOW_BUILD)/f
 
 gds: $(FLOW_BUILD)/final/sdfec.gds
 
+# hand-off views of the final database
+.PHONY: handoff
+
+handoff: $(HANDOFF_BUILT) $(HANDOFF_VIEWS)
+
 # the sign-off verdict, then the project's own checks of what it does not measure
-signoff: final gds
+signoff: final gds handoff
 	signoff run signoff/sdfec.toml; verdict=$$?; $(MAKE) checks && exit $$verdict

@@ -1,0 +1,110 @@
+set process $::env(HANDOFF_CORNER)
+set corners [list [dict get {SS slow TT typical FF fast} $process] $process]
+source flow/corners.tcl
+set_thread_count 4
+set build $::env(FLOW_BUILD)
+set handoff $build/handoff
+set work $handoff/work
+
+read_db $build/final/sdfec.odb
+set ::clock_tree_built 1
+read_sdc flow/handoff_model.sdc
+
+# extraction as at sign-off: one rule file for every corner, vias at the kit's values
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $handoff/sdfec_$process.spef
+read_spef $handoff/sdfec_$process.spef
+
+write_timing_model -cell_name sdfec -library_name sdfec_$process $work/sdfec_$process.lib
+
+# slews of the clock tree tables that the model gives a clock pin
+proc tree_slews {file pin} {
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set inside 0
+  set template ""
+  foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set inside [expr {$name eq $pin}]
+    } elseif {$inside && [regexp {timing_type : min_clock_tree_path} $line]} {
+      set template next
+    } elseif {$template eq "next" && [regexp {cell_rise\((\w+)\)} $line -> template]} {
+      break
+    }
+  }
+  set found 0
+  foreach line $lines {
+    if {[regexp "lu_table_template\\($template\\)" $line]} {
+      set found 1
+    } elseif {$found && [regexp {index_1\("([^"]+)"\)} $line -> index]} {
+      return [split $index ,]
+    }
+  }
+  error "no clock tree table for $pin in $file"
+}
+
+proc timed {value} {
+  expr {[string is double -strict $value] && abs($value) < 1e20}
+}
+
+# port registers: the flops that the timed ports reach, or that drive the outputs
+set timed_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[timed [get_property $port slack_max]] || [timed [get_property $port slack_min]]} {
+    lappend timed_inputs $port
+  }
+}
+set timed_outputs {}
+foreach port [all_outputs] {
+  if {[timed [get_property $port arrival_max]]} {
+    lappend timed_outputs $port
+  }
+}
+set flops {}
+foreach cell [all_registers -edge_triggered -cells] {
+  if {![get_property $cell is_macro]} {
+    dict set flops [get_full_name $cell] 1
+  }
+}
+set port_pins {}
+foreach pin [concat [get_fanout -from $timed_inputs -endpoints_only] [get_fanin -to $timed_outputs -startpoints_only]] {
+  if {[get_property $pin is_port]} continue
+  set cell [get_property $pin instance]
+  if {![dict exists $flops [get_full_name $cell]]} continue
+  foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+    dict set port_pins [get_full_name $clock_pin] $clock_pin
+  }
+}
+
+# latency tables without derates, to the port registers and to every sink as the model has them
+unset_timing_derate
+set stream [open $work/latency_$process.txt w]
+foreach clock {clk axi_clk} {
+  set sinks {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    dict set sinks [get_full_name $pin] $pin
+  }
+  set registers {}
+  dict for {name pin} $port_pins {
+    if {[dict exists $sinks $name]} {
+      dict set registers $name $pin
+    }
+  }
+  puts $stream "registers $clock [dict size $registers] [dict size $sinks] [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 1]]"
+  foreach slew [tree_slews $work/sdfec_$process.lib $clock] {
+    set_input_transition $slew [get_ports $clock]
+    foreach {set pins} [list port $registers all $sinks] {
+      set times {}
+      foreach property {arrival_min_rise arrival_max_rise arrival_min_fall arrival_max_fall} {
+        lappend times [lmap pin [dict values $pins] {get_property $pin $property}]
+      }
+      lassign $times min_rise max_rise min_fall max_fall
+      puts $stream [format "latency %s %s %s %.4f %.4f %.4f %.4f" $clock $set $slew \
+        [tcl::mathfunc::min {*}$min_rise] [tcl::mathfunc::max {*}$max_rise] \
+        [tcl::mathfunc::min {*}$min_fall] [tcl::mathfunc::max {*}$max_fall]]
+    }
+  }
+}
+close $stream
