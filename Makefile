@@ -3,6 +3,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
+include scripts/pair.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 

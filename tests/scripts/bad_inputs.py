@@ -92,12 +92,34 @@ def all_slvt(source, target):
         stream.write(head + "\nCOMPONENTS " + components + "\nEND COMPONENTS" + tail)
 
 
+def moved_pin(source, target, pin, step):
+    """A LEF in which one pin's shapes stand one track higher."""
+    with open(source) as stream:
+        text = stream.read()
+    match = re.search(r"^\s*PIN\s+%s\s*$.*?^\s*END\s+%s\s*$" % (re.escape(pin), re.escape(pin)), text, re.S | re.M)
+    if not match:
+        sys.exit("bad_inputs: no pin %s in %s" % (pin, source))
+
+    def shift(rect):
+        x1, y1, x2, y2 = (float(value) for value in rect.group(2).split())
+        return rect.group(1) + " ".join(str(round(value, 4)) for value in (x1, y1 + step, x2, y2 + step))
+
+    body, count = re.subn(r"(RECT\s+)([-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+)", shift, match.group(0))
+    if not count:
+        sys.exit("bad_inputs: pin %s has no RECT" % pin)
+    with open(target, "w") as stream:
+        stream.write(text[:match.start()] + body + text[match.end():])
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["swapped-gate", "open-scan-enable", "ungated-reset", "narrow-rows", "all-slvt"])
+    parser.add_argument("kind", choices=["swapped-gate", "open-scan-enable", "ungated-reset", "narrow-rows", "all-slvt",
+                                           "moved-pin"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains")
+    parser.add_argument("--pin")
+    parser.add_argument("--step", type=float, help="um")
     arguments = parser.parse_args()
     os.makedirs(os.path.dirname(os.path.abspath(arguments.target)), exist_ok=True)
     if arguments.kind == "swapped-gate":
@@ -108,6 +130,8 @@ def main():
         ungated_reset(arguments.source, arguments.target)
     elif arguments.kind == "narrow-rows":
         narrow_rows(arguments.source, arguments.target)
+    elif arguments.kind == "moved-pin":
+        moved_pin(arguments.source, arguments.target, arguments.pin, arguments.step)
     else:
         all_slvt(arguments.source, arguments.target)
 

@@ -35,8 +35,9 @@ prepare() {
 }
 
 mkdir -p $bad
+flow=${FLOW_BUILD:-build/flow}
 cases=("$@")
-[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout)
+[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment)
 
 for case in "${cases[@]}"; do
   case $case in
@@ -78,6 +79,11 @@ for case in "${cases[@]}"; do
     timeout)
       expect_failure timeout '^FAIL clock tree: cannot run: .*ran past 1 s' \
         "${make[@]}" check-clock-tree CHECK_CLOCK_TIMEOUT=1 ;;
+    abutment)
+      prepare abutment python3 tests/scripts/bad_inputs.py moved-pin $flow/handoff/sdfec.lef build/pair-bad/moved_pin.lef \
+          --pin 'chain_w_depth[2]' --step 0.048 \
+        && expect_failure abutment '^FAIL abutment: .* against chain_w_depth\[2\]' \
+          "${make[@]}" check-abutment FLOW_BUILD=$flow PAIR_LEF=build/pair-bad/moved_pin.lef PAIR_BUILD=build/pair-bad ;;
     *)
       echo "FAIL $case: no such case"
       failed=$((failed + 1)) ;;
