@@ -37,7 +37,7 @@ prepare() {
 mkdir -p $bad
 flow=${FLOW_BUILD:-build/flow}
 cases=("$@")
-[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment)
+[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment pair)
 
 for case in "${cases[@]}"; do
   case $case in
@@ -84,6 +84,9 @@ for case in "${cases[@]}"; do
           --pin 'chain_w_depth[2]' --step 0.048 \
         && expect_failure abutment '^FAIL abutment: .* against chain_w_depth\[2\]' \
           "${make[@]}" check-abutment FLOW_BUILD=$flow PAIR_LEF=build/pair-bad/moved_pin.lef PAIR_BUILD=build/pair-bad ;;
+    pair)
+      expect_failure pair '^FAIL pair timing: .* miss at an offset of \+150 ps' \
+        "${make[@]}" check-pair-timing FLOW_BUILD=$flow PAIR_OFFSET=150 PAIR_BUILD=build/pair-bad ;;
     *)
       echo "FAIL $case: no such case"
       failed=$((failed + 1)) ;;
