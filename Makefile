@@ -4,6 +4,7 @@ include scripts/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
 include scripts/pair.mk
+include scripts/liberty.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 

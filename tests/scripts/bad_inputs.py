@@ -111,15 +111,42 @@ def moved_pin(source, target, pin, step):
         stream.write(text[:match.start()] + body + text[match.end():])
 
 
+def moved_arc(source, target, pin, delay):
+    """A Liberty view in which one pin's setup constraint stands later by delay ps."""
+    with open(source) as stream:
+        lines = stream.read().split("\n")
+    start = next((number for number, line in enumerate(lines) if line.strip() == 'pin("%s") {' % pin), None)
+    if start is None:
+        sys.exit("bad_inputs: no pin %s in %s" % (pin, source))
+    kind = next((number for number in range(start + 1, len(lines))
+                 if "timing_type : setup_rising;" in lines[number] or lines[number].strip().startswith("pin(")), None)
+    if kind is None or "setup_rising" not in lines[kind]:
+        sys.exit("bad_inputs: pin %s has no setup arc" % pin)
+    depth, number, moved = 1, kind + 1, 0
+    while depth > 0 and number < len(lines):
+        line = lines[number]
+        if '"' in line and ("values(" in line or line.startswith(' "')):
+            head, body, tail = line.split('"', 2)
+            lines[number] = '%s"%s"%s' % (head, ",".join(str(round(float(value) + delay, 4)) for value in body.split(",")), tail)
+            moved += 1
+        depth += line.count("{") - line.count("}")
+        number += 1
+    if not moved:
+        sys.exit("bad_inputs: the setup arc of %s has no values" % pin)
+    with open(target, "w") as stream:
+        stream.write("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["swapped-gate", "open-scan-enable", "ungated-reset", "narrow-rows", "all-slvt",
-                                           "moved-pin"])
+                                           "moved-pin", "moved-arc"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains")
     parser.add_argument("--pin")
     parser.add_argument("--step", type=float, help="um")
+    parser.add_argument("--delay", type=float, help="ps")
     arguments = parser.parse_args()
     os.makedirs(os.path.dirname(os.path.abspath(arguments.target)), exist_ok=True)
     if arguments.kind == "swapped-gate":
@@ -132,6 +159,8 @@ def main():
         narrow_rows(arguments.source, arguments.target)
     elif arguments.kind == "moved-pin":
         moved_pin(arguments.source, arguments.target, arguments.pin, arguments.step)
+    elif arguments.kind == "moved-arc":
+        moved_arc(arguments.source, arguments.target, arguments.pin, arguments.delay)
     else:
         all_slvt(arguments.source, arguments.target)
 

@@ -37,7 +37,7 @@ prepare() {
 mkdir -p $bad
 flow=${FLOW_BUILD:-build/flow}
 cases=("$@")
-[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment pair)
+[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment pair liberty)
 
 for case in "${cases[@]}"; do
   case $case in
@@ -87,6 +87,11 @@ for case in "${cases[@]}"; do
     pair)
       expect_failure pair '^FAIL pair timing: .* miss at an offset of \+150 ps' \
         "${make[@]}" check-pair-timing FLOW_BUILD=$flow PAIR_OFFSET=150 PAIR_BUILD=build/pair-bad ;;
+    liberty)
+      prepare liberty python3 tests/scripts/bad_inputs.py moved-arc views/sdfec_SS.lib $bad/liberty/sdfec_SS.lib \
+          --pin chain_w_valid --delay 11 \
+        && expect_failure liberty '^FAIL Liberty match: .*\(setup chain_w_valid' \
+          "${make[@]}" check-liberty FLOW_BUILD=$flow LIBERTY_CORNERS=SS LIBERTY_VIEWS=$bad/liberty ;;
     *)
       echo "FAIL $case: no such case"
       failed=$((failed + 1)) ;;
