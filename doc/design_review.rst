@@ -5,7 +5,6 @@ The plan was reviewed before design work against the requirements alone, by work
 Each finding below was shown with a failing case, and the plan was changed where a fix is given.
 Findings 11 to 13 come from a second reading of the plan and the requirements.
 The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), model test, own check or sign-off run that covers each finding.
-The two-copy timing run of finding 8 is not built yet.
 
 .. table:: Findings
 
@@ -36,9 +35,11 @@ The two-copy timing run of finding 8 is not built yet.
    7   One copy's reset holds its chain outputs at  medium   chain registers take no reset and pass         bench run chain
        0 and cuts the estimate and the sums for the          through, the copy's own contribution is 0 in
        whole row                                             reset
-   8   At FF the exit register of one copy feeding  high     minimum input delay of 0 on chain inputs, so   two-copy timing from the Liberty
-       its twin's entry misses hold by about 26 ps           each copy pads its own entry paths             views at SS, TT and FF (not built
-                                                                                                            yet)
+   8   At FF the exit register of one copy feeding  high     minimum input delay of 0 on chain inputs, so   own check pair timing at 885c38f
+       its twin's entry misses hold by about 26 ps           each copy pads its own entry paths             (make check-pair-timing) on the
+                                                                                                            layout of run 3: hold at FF
+                                                                                                            +93.2 ps on the views, +93.0 ps
+                                                                                                            flat
    9   The divider offset between the clk and       medium   50 ps inter-clock uncertainty both ways in     sign-off timing in func and shift
        axi_clk pins is in no budget, so a clk to             both modes
        axi_clk path misses hold at FF in the top

@@ -4,7 +4,7 @@ Integration notes
 The macro ``sdfec`` is placed eight times in a row, west to east, with each copy's east edge abutting the next copy's west edge.
 The chain pins of the two edges lie at identical offsets and on identical layers, so chain_e_* of one copy meets chain_w_* of the next with no routing.
 The flow writes the GDS, the final netlist, the SPEF and the routed DEF under ``build/flow/final/``, and the SDC of each mode stands in ``constraints/``.
-The LEF, the Liberty views at SS, TT and FF and the pin order are not built yet, so the two-copy timing across the chain has not been run.
+``make handoff`` writes the abstract, the Liberty views at SS, TT and FF, the SPEF of each corner and the pin order from that database, and ``views/README.rst`` describes them.
 
 Clocks
 ------
@@ -14,7 +14,7 @@ The block budgets 50 ps of offset between its two clock pins in either direction
 The top must keep the divider's offset between the clk and axi_clk pins of every copy within that figure.
 
 The block's port budgets count from the mean clock arrival at its port registers.
-Each copy's chain entry registers and exit registers are clocked within 25 ps of each other, so copies abut with no clock tuning, provided that the top delivers clk to every copy's clock pin with the same latency.
+Each copy's chain entry registers and exit registers are clocked within 25 ps of each other, so copies abut with no clock tuning, provided that the top delivers clk to neighbouring copies within the offsets given under Two copies side by side.
 
 Chain
 -----
@@ -22,6 +22,66 @@ Chain
 A chain transfer takes exactly 2 cycles through each copy, so eight copies take 16 cycles from the west end to the east end.
 The chain inputs carry a minimum input delay of 0 in the block's own constraints, so every copy pads its own entry paths for hold against a twin that launches at the mean clock arrival.
 The west end of the row must drive chain_w_depth and chain_w_iterations to 0 and chain_w_valid with the equalizer's transfer schedule.
+
+Two copies side by side
+-----------------------
+
+``make check-abutment`` places a second copy at x = 321.408 um in the same orientation and compares the two copies in the abstract and in a GDS of both, which it writes to ``build/pair/sdfec_pair.gds``.
+Each of the 21 chain_e pins meets its chain_w twin at the shared edge on M4 over the same y range, between y = 32.256 and 35.160 um, and the GDS pins agree with the abstract.
+No other pin lies within 2.064 um of either edge, and no other shape of either copy reaches the shared edge.
+The 238 rows at each end stand at y = 1.080 + 0.270k um with the same orientations, so the M1 and M2 rails of each net meet the neighbour's at the same y, with 3.456 um between their ends.
+
+.. table:: Closest shapes of the two copies across the shared edge, other than a chain pin and its twin
+
+   ====== ========= =========
+   Layer  Distance  Spacing
+   ====== ========= =========
+   M2     0.082 um  0.018 um
+   M3     0.090 um  0.018 um
+   M4     0.066 um  0.024 um
+   M5     2.040 um  0.024 um
+   ====== ========= =========
+
+The M7 supply straps lie at the same offsets in both copies, VSS centred at 3.728 + 10.800k um and VDD at 4.368 + 10.800k um, 30 of each.
+The die width is no multiple of that pitch, so the last VDD strap of one copy ends at 317.840 um and the first VSS strap of the next begins 7.024 um further east, against a spacing of 0.072 um, and straps of one net stand 8.208 um apart across the edge.
+
+``make check-pair-timing`` connects the west copy's chain_e outputs straight to the east copy's chain_w inputs and times every chain bit at SS, TT and FF, one corner a session.
+It times the pair once with the Liberty views and once flat, from both copies' final netlists with each copy's SPEF read at its instance.
+Both copies take clk and axi_clk from ports of their own on one source, with the block's uncertainty (30 ps setup, 8 ps hold) and its on-chip derate of 0.95 and 1.05 on cells and wires.
+The views leave that derate out of their delay arcs and hold it in their setup and hold checks, so the same derate times both forms alike.
+The chain nets need no driver, load or budget, since the pins abut.
+The hop from one copy's exit registers to the next copy's entry registers is the one-cycle path timed here, and it lies within the 2 cycles of each copy, so a row of eight keeps its 16 cycles.
+
+.. table:: Worst chain slack between two copies, clocks in phase
+
+   ====== =========== =========== =============== =========== =========== ==============
+   Corner Setup, Lib  Setup, flat Worst setup bit Hold, Lib   Hold, flat  Worst hold bit
+   ====== =========== =========== =============== =========== =========== ==============
+   SS     +560.7 ps   +562.2 ps   iterations[6]   +209.8 ps   +209.6 ps   estimate[6]
+   TT     +702.3 ps   +703.3 ps   iterations[6]   +135.7 ps   +135.4 ps   estimate[6]
+   FF     +777.8 ps   +779.0 ps   iterations[6]   +93.2 ps    +93.0 ps    estimate[6]
+   ====== =========== =========== =============== =========== =========== ==============
+
+On every chain bit the flat setup slack exceeds that of the views by 0.8 to 1.5 ps and the flat hold slack falls short of it by up to 0.4 ps, the largest difference being +1.5 ps of setup on depth[3] at SS.
+The timer joins the two copies' SPEF nets at the shared pin by their capacitance, so the flat figures leave out the resistance of the chain wires (0.6 fF and 150 to 190 ohm in each copy), which is worth well under 1 ps.
+
+The offset that the top may leave between neighbouring copies is a source latency on the east copy's clock ports.
+It adds to the uncertainty above and holds for every pair of neighbours in the row.
+
+.. table:: Clock offset allowed between neighbouring copies
+
+   ======================= ======== ======== ==========================
+   East copy's clk         Liberty  Flat     Bound by
+   ======================= ======== ======== ==========================
+   after the west copy's   93.2 ps  92.9 ps  hold at FF, estimate[6]
+   before the west copy's  560.7 ps 562.1 ps setup at SS, iterations[6]
+   ======================= ======== ======== ==========================
+
+The top must therefore keep each copy's clk within 92.9 ps after and 560.7 ps before its west neighbour's.
+Each limit was timed again at the limit, with a worst slack of 0.0 to +0.1 ps, and 1 ps past it, where the chain misses by 0.9 to 1.0 ps.
+
+The figures come from ``make check-abutment check-pair-timing`` at commit 885c38f on the final database in ``build/flow``, with the views that ``make handoff`` of commit 1c95723 wrote from it.
+That database holds the layout of run 3 (commit d30a322, 49,792 cells), whose M7 straps stand at 10.8 um for each net, and the grid of run 4 has not been checked side by side.
 
 Resets
 ------
