@@ -1,6 +1,8 @@
 # core and axi clocks
-# both copies take their clocks from one source, each through ports of its own, so that a source
-# latency on the east copy's ports stands for the offset that the top allows between neighbours
+# both copies take their clocks from one source, each through ports of its own, and a source
+# latency on the east copy's ports stands for the offset between neighbours. A second clock with a
+# shifted waveform would not serve: a late east clock would then capture each transfer at the edge
+# just after launch instead of one cycle later.
 set core_period 1000
 set axi_period 2000
 create_clock -name clk -period $core_period -waveform [list 0 [expr {$core_period / 2.0}]] [get_ports {west_clk east_clk}]
