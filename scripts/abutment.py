@@ -21,7 +21,7 @@ def nm(text):
 def read_macro(path, name):
     """The macro's size and {pin: [(layer, (x1, y1, x2, y2))]} in nm."""
     with open(path) as stream:
-        text = stream.read()
+        text = re.sub(r"#[^\n]*", "", stream.read())
     match = re.search(r"^\s*MACRO\s+%s\s*$(.*?)^\s*END\s+%s\s*$" % (re.escape(name), re.escape(name)), text, re.S | re.M)
     if not match:
         raise CheckError("%s has no macro %s" % (path, name))
