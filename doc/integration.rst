@@ -50,6 +50,7 @@ It times the pair once with the Liberty views and once flat, from both copies' f
 Both copies take clk and axi_clk from ports of their own on one source, with the block's uncertainty (30 ps setup, 8 ps hold) and its on-chip derate of 0.95 and 1.05 on cells and wires.
 The views leave that derate out of their delay arcs and hold it in their setup and hold checks, so the same derate times both forms alike.
 The chain nets need no driver, load or budget, since the pins abut.
+Every other port of both copies goes to a port of the pair, and scan_en and test_mode are held at 0.
 The hop from one copy's exit registers to the next copy's entry registers is the one-cycle path timed here, and it lies within the 2 cycles of each copy, so a row of eight keeps its 16 cycles.
 
 .. table:: Worst chain slack between two copies, clocks in phase
