@@ -40,7 +40,9 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
 
 # macros onto the tree
 # a macro clock pin loads 25 fF, as much as a whole leaf of registers, so each macro gets a
-# buffer of its own on the net that feeds the nearest register leaf, one level up
+# buffer of its own on a net above the nearest register leaf. The macros' views ask 50 ps of
+# hold at every input, so the buffer hangs MACRO_CLOCK_LEVELS levels up and the macro is
+# clocked about one buffer ahead of the registers that drive it.
 set leaves [open_leaves clk]
 set by_macro {}
 foreach iterm $macro_pins {
@@ -57,6 +59,13 @@ dict for {macro iterms} $by_macro {
     }
   }
   set parent [[$best findITerm A] getNet]
+  for {set level 1} {$level < $::env(MACRO_CLOCK_LEVELS)} {incr level} {
+    set upper [$parent getFirstOutput]
+    if {$upper eq "NULL" || ![string match {BUF*} [[[$upper getInst] getMaster] getName]]} {
+      break
+    }
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
   foreach iterm $iterms {
     $iterm connect $parent
   }

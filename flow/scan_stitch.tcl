@@ -98,7 +98,8 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
       error "[$inst getName] is not placed"
     }
-    lappend flops [list [flop_x $inst] [flop_y $inst] [$inst getName] $inst [clock_root $inst]]
+    lappend flops [list [flop_x $inst] [flop_y $inst] [$inst getName] $inst [clock_root $inst] \
+      [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 set flops [lsort -real -index 0 [lsort -index 2 $flops]]
@@ -118,13 +119,19 @@ for {set index 0} {$index < $chain_count} {incr index} {
   set half [expr {[llength $slice] / 2}]
   set up [lsort -real -index 1 [lrange $slice 0 [expr {$half - 1}]]]
   set down [lsort -real -decreasing -index 1 [lrange $slice $half end]]
-  # the flops of each clock stay together, so a chain crosses between clocks once at most
+  # the flops of each clock stay together, so a chain crosses between clocks once at most.
+  # within a clock, the flops behind one clock gate follow each other, because a hop between
+  # gated branches sees their skew at the fast corner and needs hold buffers
   set order {}
   foreach clock [lsort -unique [lmap flop $slice {lindex $flop 4}]] {
+    set groups {}
     foreach flop [concat $up $down] {
       if {[lindex $flop 4] eq $clock} {
-        lappend order [lindex $flop 3]
+        dict lappend groups [lindex $flop 5] [lindex $flop 3]
       }
+    }
+    dict for {gate members} $groups {
+      lappend order {*}$members
     }
   }
 
