@@ -20,8 +20,8 @@ define handoff_step
 	printf '%-14s %6.1f s\n' $(1) $$(( ($$(date +%s%N) - start) / 1000000 ))e-3 | tee -a $(HANDOFF)/logs/times.txt
 endef
 
-# the views follow the final database by content, and make final brings that up to date. Under
-# make signoff, which rebuilds it first, the stamps wait for it, also with -j.
+# the stamps take the final database by content and do not make it, so make handoff never lays
+# the block out again. make signoff does, and there the stamps wait for it, also with -j.
 define handoff_final
 	@test -f $(1) || { echo "no $(1): make final and make gds come first"; exit 1; }
 endef

@@ -106,5 +106,6 @@ foreach clock {clk axi_clk} {
         [tcl::mathfunc::min {*}$min_fall] [tcl::mathfunc::max {*}$max_fall]]
     }
   }
+  set_input_transition 0 [get_ports $clock]
 }
 close $stream
