@@ -27,7 +27,7 @@ CHECK_CELLS_DEF = $(firstword $(wildcard $(FLOW_BUILD)/final/sdfec.def) $(FLOW_B
 
 .PHONY: checks checks-placed check-scan-shift check-control-known check-utilization check-clock-tree check-slvt test-checks
 
-checks: check-scan-shift check-control-known check-utilization check-clock-tree check-slvt
+checks: check-scan-shift check-control-known check-utilization check-clock-tree check-slvt check-liberty check-abutment check-pair-timing
 
 # those that need no more than placement
 checks-placed: check-scan-shift check-control-known check-utilization check-slvt
