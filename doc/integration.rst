@@ -36,13 +36,13 @@ The 238 rows at each end stand at y = 1.080 + 0.270k um with the same orientatio
    ====== ========= =========
    Layer  Distance  Spacing
    ====== ========= =========
-   M2     0.082 um  0.018 um
+   M2     0.080 um  0.018 um
    M3     0.090 um  0.018 um
-   M4     0.066 um  0.024 um
+   M4     0.120 um  0.024 um
    M5     2.040 um  0.024 um
    ====== ========= =========
 
-The M7 supply straps lie at the same offsets in both copies, VSS centred at 3.728 + 10.800k um and VDD at 4.368 + 10.800k um, 30 of each.
+The M7 supply straps lie at the same offsets in both copies, VSS at 3.728 + 5.400k um and VDD at 4.368 + 5.400k um (left edges), 59 of each.
 The die width is no multiple of that pitch, so the last VDD strap of one copy ends at 317.840 um and the first VSS strap of the next begins 7.024 um further east, against a spacing of 0.072 um, and straps of one net stand 8.208 um apart across the edge.
 
 ``make check-pair-timing`` connects the west copy's chain_e outputs straight to the east copy's chain_w inputs and times every chain bit at SS, TT and FF, one corner a session.
@@ -58,12 +58,12 @@ The hop from one copy's exit registers to the next copy's entry registers is the
    ====== =========== =========== =============== =========== =========== ==============
    Corner Setup, Lib  Setup, flat Worst setup bit Hold, Lib   Hold, flat  Worst hold bit
    ====== =========== =========== =============== =========== =========== ==============
-   SS     +560.7 ps   +562.2 ps   iterations[6]   +209.8 ps   +209.6 ps   estimate[6]
-   TT     +702.3 ps   +703.3 ps   iterations[6]   +135.7 ps   +135.4 ps   estimate[6]
-   FF     +777.8 ps   +779.0 ps   iterations[6]   +93.2 ps    +93.0 ps    estimate[6]
+   SS     +548.0 ps   +549.7 ps   depth[0]        +217.1 ps   +217.2 ps   estimate[4]
+   TT     +692.3 ps   +693.6 ps   depth[0]        +138.9 ps   +138.9 ps   estimate[4]
+   FF     +769.3 ps   +770.6 ps   depth[0]        +96.0 ps    +96.0 ps    estimate[1]
    ====== =========== =========== =============== =========== =========== ==============
 
-On every chain bit the flat setup slack exceeds that of the views by 0.8 to 1.5 ps and the flat hold slack falls short of it by up to 0.4 ps, the largest difference being +1.5 ps of setup on depth[3] at SS.
+On every chain bit the flat setup slack exceeds that of the views by 0.9 to 1.7 ps and the flat hold slack differs from it by at most 0.2 ps, the largest difference being +1.7 ps of setup on depth[0] at SS.
 The timer joins the two copies' SPEF nets at the shared pin by their capacitance, so the flat figures leave out the resistance of the chain wires (0.6 fF and 150 to 190 ohm in each copy), which is worth well under 1 ps.
 
 The offset that the top may leave between neighbouring copies is a source latency on the east copy's clock ports.
@@ -74,15 +74,15 @@ It adds to the uncertainty above and holds for every pair of neighbours in the r
    ======================= ======== ======== ==========================
    East copy's clk         Liberty  Flat     Bound by
    ======================= ======== ======== ==========================
-   after the west copy's   93.2 ps  92.9 ps  hold at FF, estimate[6]
-   before the west copy's  560.7 ps 562.1 ps setup at SS, iterations[6]
+   after the west copy's   95.9 ps  95.9 ps  hold at FF, estimate[1]
+   before the west copy's  547.9 ps 549.6 ps setup at SS, depth[0]
    ======================= ======== ======== ==========================
 
-The top must therefore keep each copy's clk within 92.9 ps after and 560.7 ps before its west neighbour's.
-Each limit was timed again at the limit, with a worst slack of 0.0 to +0.1 ps, and 1 ps past it, where the chain misses by 0.9 to 1.0 ps.
+The top must therefore keep each copy's clk within 95.9 ps after and 547.9 ps before its west neighbour's.
+Each limit was timed again at the limit, with a worst slack of +0.1 ps, and 1 ps past it, where the chain misses by 0.9 ps.
 
-The figures come from ``make check-abutment check-pair-timing`` at commit 885c38f on the final database in ``build/flow``, with the views that ``make handoff`` of commit 1c95723 wrote from it.
-That database holds the layout of run 3 (commit d30a322, 49,792 cells), whose M7 straps stand at 10.8 um for each net, and the grid of run 4 has not been checked side by side.
+The figures come from ``make check-abutment check-pair-timing`` on the layout of run 5 in the run table (commit 9de8e7c), with the views that ``make handoff`` wrote from it and that ``views/`` holds.
+The views match the flat timing of one copy within 2.7 ps on the arcs of every port but hd_ready, whose setup at SS the SS view gives 12.1 ps (rising) and 4.8 ps (falling) too small (see ``views/README.rst``), so a top must allow that much more for hd_ready at SS. No chain arc is affected.
 
 Resets
 ------

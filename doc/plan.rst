@@ -283,6 +283,12 @@ The chain's entry registers stand at the west edge and its exit registers at the
 The chain inputs carry a minimum input delay of 0, so each copy pads its own entry paths for hold against a twin that launches at the mean clock arrival.
 Macros are placed R0 or MY with their pins facing the logic they serve, on the manufacturing grid, with a keep-out halo and taps within 30 um of every cell.
 
+Placement runs at a target density of 0.62.
+The second global placement of the frozen netlist has 6,527 um2 of cells in 15,526 um2 of free core, a minimum feasible density of 0.42, so the cells fill about 10,500 um2 and about 5,000 um2 stays free.
+The column buses pull each wing's lanes towards the spine, so the free area gathers at the far ends of the wings, about 20 um of the west wing and 30 um of the east wing.
+A lower density would spread the lanes over those ends and lengthen the column bus paths between the shifters and the lanes, which have 113 ps (forward shifter to lane) and 139 ps (lane to reverse shifter) of setup slack at SS in run 5, while global routing already uses only 24% of the tracks with no overflow.
+The density therefore stays at 0.62, and the free ends are left for engineering changes.
+
 Signals route on M1 to M7.
 The grid uses M1 and M2 rails and M5, M6 and M7 straps, with straps over the macros to reach their M4 supply pins.
 The block's supply pins are its M7 straps, and the top's M8 and M9 mesh feeds them.
