@@ -7,15 +7,15 @@ Depth counts the cells of the data path after the launching register, and the ce
 
 .. table:: Five worst setup paths, func mode at SS
 
-   ======== ===================================== ===================================== ===== ======== ====== =====================================
-   Slack    Startpoint                            Endpoint                              Depth Cells    Wires  Unit and stage
-   ======== ===================================== ===================================== ===== ======== ====== =====================================
-   +42.3 ps u_governor.weight[3]                  u_governor.weight_level_held[1]       15    738.0 ps 30.1 ps governor, weight level of the lookup
-   +47.0 ps u_axi.estimate_threshold[6][3]        u_governor.estimate_level_held[1]     16    726.5 ps 4.5 ps  governor, estimate level of the lookup
-   +57.2 ps u_axi.estimate_threshold[1][3]        u_governor.estimate_level_held[0]     13    721.7 ps 1.9 ps  governor, estimate level of the lookup
-   +62.2 ps hd_ready (input)                      u_io.fill[1]                          10    400.5 ps 4.1 ps  egress, output credit count
-   +62.9 ps u_governor.weight[3]                  u_governor.weight_level_held[0]       13    713.9 ps 30.0 ps governor, weight level of the lookup
-   ======== ===================================== ===================================== ===== ======== ====== =====================================
+   ======== ============================== ================================= ===== ======== ======= ======================================
+   Slack    Startpoint                     Endpoint                          Depth Cells    Wires   Unit and stage
+   ======== ============================== ================================= ===== ======== ======= ======================================
+   +42.3 ps u_governor.weight[3]           u_governor.weight_level_held[1]   15    738.0 ps 30.1 ps governor, weight level of the lookup
+   +47.0 ps u_axi.estimate_threshold[6][3] u_governor.estimate_level_held[1] 16    726.5 ps 4.5 ps  governor, estimate level of the lookup
+   +57.2 ps u_axi.estimate_threshold[1][3] u_governor.estimate_level_held[0] 13    721.7 ps 1.9 ps  governor, estimate level of the lookup
+   +62.2 ps hd_ready (input)               u_io.fill[1]                      10    400.5 ps 4.1 ps  egress, output credit count
+   +62.9 ps u_governor.weight[3]           u_governor.weight_level_held[0]   13    713.9 ps 30.0 ps governor, weight level of the lookup
+   ======== ============================== ================================= ===== ======== ======= ======================================
 
 Cell delay makes 96% to 99% of these paths, so they are limited by logic depth and not by wire.
 Four of the five are the first cycle of the governor's lookup, which compares the held weight and estimate with the thresholds of the register map, and the hd_ready path carries the 450 ps input budget on top of its 405 ps.
@@ -56,14 +56,14 @@ The worst hold paths are scan hops with no logic between two flops.
 
 .. table:: Paths that the architecture fixes, worst slack
 
-   ============================================== ========= ========= ======== ========
-   Path                                           SS setup  FF setup  SS hold  FF hold
-   ============================================== ========= ========= ======== ========
-   zero flags to the posterior read enables       +272.4 ps +620.6 ps +204.5 ps +71.7 ps
-   zero flags to the group enables                +428.5 ps +718.1 ps +246.6 ps +117.0 ps
-   chain_w inputs to the chain entry registers    +384.0 ps +510.0 ps +85.6 ps +27.2 ps
-   chain exit registers to the chain_e outputs    +381.2 ps +500.0 ps +87.6 ps +41.4 ps
-   ============================================== ========= ========= ======== ========
+   =========================================== ========= ========= ========= =========
+   Path                                        SS setup  FF setup  SS hold   FF hold
+   =========================================== ========= ========= ========= =========
+   zero flags to the posterior read enables    +272.4 ps +620.6 ps +204.5 ps +71.7 ps
+   zero flags to the group enables             +428.5 ps +718.1 ps +246.6 ps +117.0 ps
+   chain_w inputs to the chain entry registers +384.0 ps +510.0 ps +85.6 ps  +27.2 ps
+   chain exit registers to the chain_e outputs +381.2 ps +500.0 ps +87.6 ps  +41.4 ps
+   =========================================== ========= ========= ========= =========
 
 The stop decision is taken in one cycle from the syndrome unit's registered zero flags, 12 cells deep to the read enable of gen_post[5].
 It reaches the lanes only through the controller's registers (the group enables and the lane tokens), so no path runs from the flags to a lane in one cycle.
