@@ -82,7 +82,7 @@ The top must therefore keep each copy's clk within 95.9 ps after and 547.9 ps be
 Each limit was timed again at the limit, with a worst slack of +0.1 ps, and 1 ps past it, where the chain misses by 0.9 ps.
 
 The figures come from ``make check-abutment check-pair-timing`` on the layout of run 5 in the run table (commit 9de8e7c), with the views that ``make handoff`` wrote from it and that ``views/`` holds.
-The views match the flat timing of one copy within 2.7 ps on the arcs of every port but hd_ready, whose setup at SS the SS view gives 12.1 ps (rising) and 4.8 ps (falling) too small (see ``views/README.rst``), so a top must allow that much more for hd_ready at SS. No chain arc is affected.
+The views match the flat timing of one copy within 1.2 ps on every arc at every corner (``make check-liberty``, see ``views/README.rst``).
 
 Resets
 ------

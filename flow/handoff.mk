@@ -55,7 +55,7 @@ $(HANDOFF)/stamps/timing_%: FORCE
 
 $(HANDOFF)/sdfec_%.lib $(HANDOFF)/sdfec_%.spef: $(HANDOFF)/stamps/timing_%
 	$(call handoff_step,timing_$*,env HANDOFF_CORNER=$* $(LAYOUT) flow/handoff_timing.tcl)
-	$(PYTHON) flow/handoff_views.py liberty --raw $(HANDOFF)/work/sdfec_$*.lib --latency $(HANDOFF)/work/latency_$*.txt \
+	$(PYTHON) flow/handoff_views.py liberty --raw $(HANDOFF)/work/sdfec_$*.lib --latency $(HANDOFF)/work/latency_$*.txt --missed $(HANDOFF)/work/missed_$*.txt \
 	  --out $(HANDOFF)/sdfec_$*.lib.new
 	@mv $(HANDOFF)/sdfec_$*.lib.new $(HANDOFF)/sdfec_$*.lib
 

@@ -49,6 +49,50 @@ proc timed {value} {
   expr {[string is double -strict $value] && abs($value) < 1e20}
 }
 
+# paths through the full adder's carry-to-sum arc
+# the model writer does not follow an arc from one output of a cell to another, so it leaves out
+# every path through FAx1's CON to SN. Each port is timed with and without those arcs, and the
+# difference goes into the port's arcs of the model.
+proc port_times {ports properties} {
+  lmap port $ports { lmap property $properties { get_property $port $property } }
+}
+set input_properties {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
+set output_properties {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall}
+set model_inputs [all_inputs -no_clocks]
+set model_outputs [all_outputs]
+set adders [get_cells -quiet -filter "ref_name =~ FAx1*"]
+set full_inputs [port_times $model_inputs $input_properties]
+set full_outputs [port_times $model_outputs $output_properties]
+if {[llength $adders]} {
+  set_disable_timing -from CON -to SN $adders
+}
+set seen_inputs [port_times $model_inputs $input_properties]
+set seen_outputs [port_times $model_outputs $output_properties]
+if {[llength $adders]} {
+  unset_disable_timing -from CON -to SN $adders
+}
+set stream [open $work/missed_$process.txt w]
+puts $stream "adders [llength $adders]"
+foreach port $model_inputs full $full_inputs seen $seen_inputs {
+  foreach property $input_properties with $full without $seen {
+    if {[timed $with] && ![timed $without]} {
+      puts $stream "input [get_full_name $port] $property none"
+    } elseif {[timed $with] && $without - $with > 0.005} {
+      puts $stream [format "input %s %s %.4f" [get_full_name $port] $property [expr {$without - $with}]]
+    }
+  }
+}
+foreach port $model_outputs full $full_outputs seen $seen_outputs {
+  foreach property $output_properties with $full without $seen {
+    if {[timed $with] && ![timed $without]} {
+      puts $stream "output [get_full_name $port] $property none"
+    } elseif {[timed $with] && abs($with - $without) > 0.005} {
+      puts $stream [format "output %s %s %.4f" [get_full_name $port] $property [expr {$with - $without}]]
+    }
+  }
+}
+close $stream
+
 # port registers: the flops that the timed ports reach, or that drive the outputs
 set timed_inputs {}
 foreach port [all_inputs -no_clocks] {

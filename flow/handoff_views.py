@@ -45,12 +45,71 @@ def read_latency(path):
     return tables
 
 
+MISSED_TABLES = {"slack_max_rise": ("setup", "rise_constraint"), "slack_max_fall": ("setup", "fall_constraint"),
+                 "slack_min_rise": ("hold", "rise_constraint"), "slack_min_fall": ("hold", "fall_constraint"),
+                 "arrival_max_rise": ("late", "cell_rise"), "arrival_max_fall": ("late", "cell_fall"),
+                 "arrival_min_rise": ("early", "cell_rise"), "arrival_min_fall": ("early", "cell_fall")}
+
+
+def read_missed(path):
+    """{(pin, group, table): ps} that the model writer left out, from the timing session."""
+    missed = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split()
+            if words[:1] == ["adders"] and len(words) == 2:
+                continue
+            if len(words) != 4 or words[0] not in ("input", "output") or words[2] not in MISSED_TABLES:
+                raise ViewError("%s:%d: unreadable line" % (path, number))
+            if words[3] == "none":
+                raise ViewError("%s %s is timed only through a full adder's carry-to-sum arc, which the model lacks"
+                                % (words[1], words[2]))
+            missed[(words[1].strip("{}"),) + MISSED_TABLES[words[2]]] = float(words[3])
+    return missed
+
+
+def add_missed(lines, missed):
+    """Adds the missed time to every value of the matching tables, and fails on one it can't place."""
+    out, pin, group, related_pin, table, applied = [], None, None, None, None, {}
+    for line in lines:
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin, group, table = match.group(1), None, None
+        if re.match(r"\s*timing\(\)", line):
+            group, table = None, None
+        match = re.match(r'\s*related_pin : "([^"]+)";', line)
+        if match:
+            related_pin = match.group(1)
+        match = re.match(r"\s*timing_type : (\w+);", line)
+        if match:
+            group = {"setup_rising": "setup", "hold_rising": "hold", "rising_edge": "late"}.get(match.group(1))
+        if re.match(r"\s*sdf_cond :", line) and group == "late":
+            group = "early"
+        match = re.match(r"\s*(\w+)\(\w+\) \{", line)
+        if match:
+            table = match.group(1)
+        key = (pin, group, table)
+        if key in missed and ("values(" in line or (table and re.match(r'\s*"[-\d.,]+"', line))):
+            applied.setdefault(key, set()).add(related_pin)
+            head, values, tail = re.match(r'(.*?")([-\d.,]+)(".*)', line).groups()
+            line = head + ",".join(number(float(value) + missed[key]) for value in values.split(",")) + tail
+        out.append(line)
+        if line.rstrip().endswith(");"):
+            table = None if not re.match(r"\s*(\w+)\(\w+\) \{", line) else table
+    for key in missed:
+        if key not in applied:
+            raise ViewError("no %s %s table of %s in the model for the missed %.2f ps" % (key[1], key[2], key[0], missed[key]))
+        if len(applied[key]) != 1:
+            raise ViewError("%s %s %s has arcs to %s, and the missed time can't be split" % (key + (" and ".join(sorted(applied[key])),)))
+    return out
+
+
 def number(value):
     return ("%.2f" % value).rstrip("0").rstrip(".")
 
 
 def liberty(arguments):
-    """Takes the writer's line out, and sets the clock tree tables to the port registers' latency."""
+    """Takes the writer's line out, sets the clock tree tables to the port registers' latency and adds the paths the writer left out."""
     latency = read_latency(arguments.latency)
     with open(arguments.raw) as stream:
         lines = stream.read().split("\n")
@@ -90,6 +149,7 @@ def liberty(arguments):
         raise ViewError("%s has no cell sdfec" % arguments.raw)
     if not any(GENERATED in line for line in out):
         raise ViewError("%s has no library comment to say where it comes from" % arguments.raw)
+    out = add_missed(out, read_missed(arguments.missed))
     with open(arguments.out, "w") as stream:
         stream.write("\n".join(out))
 
@@ -196,6 +256,7 @@ def main():
     command = commands.add_parser("liberty")
     command.add_argument("--raw", required=True)
     command.add_argument("--latency", required=True)
+    command.add_argument("--missed", required=True)
     command.add_argument("--out", required=True)
     command = commands.add_parser("lef")
     command.add_argument("--raw", required=True)
