@@ -35,11 +35,11 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
    7   One copy's reset holds its chain outputs at  medium   chain registers take no reset and pass         bench run chain
        0 and cuts the estimate and the sums for the          through, the copy's own contribution is 0 in
        whole row                                             reset
-   8   At FF the exit register of one copy feeding  high     minimum input delay of 0 on chain inputs, so   own check pair timing at 885c38f
+   8   At FF the exit register of one copy feeding  high     minimum input delay of 0 on chain inputs, so   own check pair timing
        its twin's entry misses hold by about 26 ps           each copy pads its own entry paths             (make check-pair-timing) on the
-                                                                                                            layout of run 3: hold at FF
-                                                                                                            +93.2 ps on the views, +93.0 ps
-                                                                                                            flat
+                                                                                                            layout of run 5 (9de8e7c): hold at
+                                                                                                            FF +96.0 ps on the views and flat,
+                                                                                                            setup at SS +548.0 ps
    9   The divider offset between the clk and       medium   50 ps inter-clock uncertainty both ways in     sign-off timing in func and shift
        axi_clk pins is in no budget, so a clk to             both modes
        axi_clk path misses hold at FF in the top
