@@ -95,5 +95,6 @@ Power
 
 The block's supply pins are its vertical M7 straps, 0.544 um wide at a pitch of 5.4 um for each net, for the top's M8 and M9 mesh to drop onto.
 The drop was measured with the top's horizontal M8 straps every 20 um for each net (VDD at y = 13.21 + 20k um, VSS 10 um off it), fed at every crossing with a block strap.
-At that pitch the block's static drop is 1.36% on VDD and 1.08% on VSS (run 4 in the run table), so a top with M8 straps no sparser leaves 0.64% of the 2% limit to its own mesh.
+At that pitch the block's static drop is 1.35% on VDD and 1.08% on VSS (run 5 in the run table, and the release run), so a top with M8 straps no sparser leaves 0.65% of the 2% limit to its own mesh.
+The memory macros' power rests on their typical-only views, so these figures are estimates.
 M8 and M9 are free over the block.

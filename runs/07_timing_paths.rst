@@ -71,3 +71,5 @@ The chain ports are timed with their 350 ps budgets, and the entry hold includes
 
 A faster clock would first be limited by the governor's lookup, whose first cycle is 730 ps of cells and would miss below about 958 ps at SS, then by the hd_ready credit path near 940 ps and by the syndrome's row changes near 930 ps.
 A further step would split the governor's level comparison across another register stage or balance the slow branch of the tree, and the lane and shifter paths leave about 90 ps.
+
+The placement density stays at 0.62 in run 5, and the Floorplan section of ``doc/plan.rst`` derives it from the placed cell area and these lane paths.
