@@ -41,6 +41,35 @@ Two fixes were weighed.
    flat: the east clocks may come 95.9 ps late (hold) or 549.6 ps early (setup); worst slack there +0.1 and +0.1 ps, 1 ps further -0.9 and -0.9 ps
    PASS pair timing: 21 chain bits at an offset of +0 ps, liberty setup +548.0 ps (depth[0] at SS), hold +96.0 ps (estimate[1] at FF); the east clocks may come 95.9 ps late or 547.9 ps early; flat within 1.7 ps of liberty
 
-The pair was timed before the correction, which changed no chain arc.
+The pair was timed before the correction, which changed no chain arc, and the release build gave the same figures.
+
+.. table:: Slack of every chain bit between two copies in phase, Liberty / flat, ps
+
+   ============= =============== =============== =============== ===============
+   Chain bit     Setup SS        Setup TT        Hold TT         Hold FF
+   ============= =============== =============== =============== ===============
+   depth[0]      +548.0 / +549.7 +692.3 / +693.6 +175.3 / +175.1 +119.3 / +119.1
+   depth[1]      +603.9 / +605.5 +725.8 / +727.0 +144.7 / +144.6 +100.3 / +100.2
+   depth[2]      +607.3 / +608.9 +727.9 / +729.1 +142.8 / +142.7 +99.1 / +99.0
+   depth[3]      +611.2 / +612.4 +730.2 / +731.4 +140.5 / +140.5 +97.5 / +97.4
+   estimate[0]   +611.0 / +612.0 +729.4 / +730.4 +140.5 / +140.5 +96.1 / +96.1
+   estimate[1]   +611.2 / +612.3 +729.7 / +730.8 +140.4 / +140.4 +96.0 / +96.0
+   estimate[2]   +610.9 / +611.9 +729.8 / +730.8 +141.2 / +141.3 +98.4 / +98.5
+   estimate[3]   +611.8 / +612.8 +731.0 / +732.0 +140.0 / +140.0 +96.9 / +96.9
+   estimate[4]   +614.7 / +615.7 +732.4 / +733.5 +138.8 / +138.9 +96.7 / +96.7
+   estimate[5]   +614.5 / +615.5 +732.5 / +733.5 +139.0 / +139.2 +96.7 / +96.7
+   estimate[6]   +611.8 / +613.0 +730.9 / +732.1 +140.2 / +140.1 +97.0 / +96.9
+   estimate[7]   +604.6 / +605.5 +726.5 / +727.5 +144.2 / +144.3 +99.5 / +99.6
+   iterations[0] +604.8 / +606.5 +726.7 / +728.0 +143.8 / +143.6 +99.2 / +99.0
+   iterations[1] +606.1 / +607.4 +726.9 / +727.9 +143.7 / +143.7 +98.2 / +98.2
+   iterations[2] +602.6 / +604.0 +722.0 / +723.1 +143.6 / +143.6 +99.8 / +99.7
+   iterations[3] +610.6 / +611.5 +730.3 / +731.2 +140.8 / +140.9 +97.3 / +97.4
+   iterations[4] +608.2 / +609.4 +728.6 / +729.8 +142.4 / +142.3 +98.4 / +98.3
+   iterations[5] +612.5 / +613.5 +731.5 / +732.5 +139.4 / +139.5 +96.2 / +96.3
+   iterations[6] +609.8 / +611.0 +729.5 / +730.8 +141.3 / +141.2 +97.7 / +97.5
+   iterations[7] +612.6 / +613.7 +731.5 / +732.6 +139.5 / +139.5 +96.3 / +96.3
+   valid         +607.8 / +609.0 +729.0 / +730.2 +142.4 / +142.4 +98.0 / +97.9
+   ============= =============== =============== =============== ===============
+
 Only the chain paths between the copies are timed as a pair, and only abutment in the same orientation (R0) was checked.
 The spacing across the shared edge was measured between bounding boxes against the plain spacing rules of the technology LEF, without end-of-line or corner rules.
