@@ -16,7 +16,7 @@ EQUIV = tools/equiv.sh
 EQUIV_SYNTH_NETLIST = $(FLOW_BUILD)/synth/sdfec.v
 EQUIV_PLACED_NETLIST = $(CHECK_BUILD)/netlist/placed.v
 
-.PHONY: equiv-synth equiv-placed
+.PHONY: equiv-synth equiv-placed equiv-eco
 
 # the synthesized netlist has scan_out tied low, as the RTL does
 equiv-synth: $(EQUIV_SYNTH_NETLIST)
@@ -25,3 +25,7 @@ equiv-synth: $(EQUIV_SYNTH_NETLIST)
 # after stitching, scan_out leaves the comparison and scan_en holds the flops in capture
 equiv-placed: $(EQUIV_PLACED_NETLIST)
 	$(EQUIV) $(EQUIV_BUILD)/placed $< --remove-port scan_out --constant scan_en=0
+
+# the patched reference netlist of 1.1 against the patched RTL
+equiv-eco: $(ECO_BUILD)/synth/sdfec.v
+	env EQUIV_FILES=$(ECO_SOURCE)/files.f $(EQUIV) $(EQUIV_BUILD)/eco $<
