@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include scripts/checks.mk
 include tools/equiv.mk
 include flow/handoff.mk
@@ -22,7 +23,7 @@ reports: $(REPORT_FILES) $(FLOW_BUILD)/reports/congestion.png $(FLOW_BUILD)/repo
 flow-ci: $(FLOW_BUILD)/synth/cells.txt $(FLOW_BUILD)/place/cells.txt $(FLOW_BUILD)/checks/func.txt $(FLOW_BUILD)/checks/shift.txt $(FLOW_BUILD)/checks/floorplan.txt
 
 # equivalence of the synthesized and the placed netlist to the RTL
-.PHONY: equiv ci ci-function ci-early ci-model ci-units
+.PHONY: equiv ci ci-function ci-eco ci-early ci-model ci-units
 
 equiv: equiv-synth equiv-placed
 
@@ -30,19 +31,24 @@ equiv: equiv-synth equiv-placed
 CI_RUNS := build/signoff-runs
 CI_CORES := 4
 CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
+CI_ECO_CHECKS := lock,design,bench
 
 # a partial sign-off run passes on the verdict SIGNOFF PARTIAL with no failed check
 define ci_signoff
 	@mkdir -p $(CI_RUNS)
-	signoff run signoff/sdfec.toml -j $(CI_CORES) $(1) --out $(CI_RUNS)/$(2) 2>&1 | tee $(CI_RUNS)/$(2).txt
+	signoff run $(or $(3),signoff/sdfec.toml) -j $(CI_CORES) $(1) --out $(CI_RUNS)/$(2) 2>&1 | tee $(CI_RUNS)/$(2).txt
 	@tail -n 1 $(CI_RUNS)/$(2).txt | grep -q '^SIGNOFF PARTIAL' && ! grep -q '^FAIL' $(CI_RUNS)/$(2).txt \
 	  || { echo "$(2): no clean SIGNOFF PARTIAL"; exit 1; }
 endef
 
-ci: ci-function flow-ci equiv ci-early ci-model ci-units checks-placed
+ci: ci-function ci-eco flow-ci equiv ci-early ci-model ci-units checks-placed
 
 ci-function:
 	$(call ci_signoff,--only $(CI_FUNCTION_CHECKS),ci-function)
+
+# the patched bench of 1.1 on the patched RTL
+ci-eco: eco-source
+	$(call ci_signoff,--only $(CI_ECO_CHECKS),ci-eco,signoff/sdfec_eco.toml)
 
 ci-early: $(FLOW_BUILD)/place/sdfec.odb
 	$(call ci_signoff,--early $(FLOW_BUILD)/place/sdfec.def,ci-early)
@@ -69,6 +75,12 @@ gds: $(FLOW_BUILD)/final/sdfec.gds
 
 handoff: $(HANDOFF_BUILT) $(HANDOFF_VIEWS)
 
-# the sign-off verdict, then the project's own checks of what it does not measure
-signoff: final gds handoff
-	signoff run signoff/sdfec.toml; verdict=$$?; $(MAKE) checks && exit $$verdict
+# the sign-off verdicts of 1.0 and 1.1, then the project's own checks of what they do not measure
+signoff: final gds handoff eco eco-views
+	failed=0; \
+	signoff run signoff/sdfec.toml || failed=1; \
+	signoff run signoff/sdfec_eco.toml || failed=1; \
+	$(MAKE) checks || failed=1; \
+	$(MAKE) eco-checks || failed=1; \
+	$(MAKE) equiv-eco || failed=1; \
+	exit $$failed

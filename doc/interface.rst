@@ -165,6 +165,7 @@ Read data is sampled at the edge that completes the address transfer.
    0x084       FAILURES              RC   core   0           31:0 status beats with syndrome clean = 0
    0x088       ITERATIONS            RC   core   0           31:0 sum of iterations of accepted status beats
    0x08C       FRAMING_ERRORS        RC   core   0           31:0 framing errors
+   0x090       LAST_STATUS (1.1)     RO   core   0           31:0 bits 31:0 of the latest status beat accepted
    0x100-0x13C TABLE0-15             RW   AXI    0x0808_0808 four 8-bit entries
    =========== ===================== ==== ====== =========== ===============================================
 
@@ -177,6 +178,21 @@ An entry holds the cap in bits 3:0 and the depth request in bits 7:4.
 Writes to RW registers honour s_axi_wstrb by byte.
 The counters (kind RC) wrap at 2^32, count at the clk edge after the event, and are cleared by any write to their offset, whatever the strobes.
 A write to an unmapped offset, or a read from one, completes with SLVERR and read data 0.
+
+LAST_STATUS (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds LAST_STATUS, so that the equalizer's control loop can read the status of the latest codeword without tapping the output stream.
+The register takes hd_data[31:0] at the clk edge at which a status beat is accepted (hd_valid, hd_last and hd_ready high), and holds it until the next one.
+A core reset clears it.
+A write to 0x090 completes with OKAY and changes nothing.
+In release 1.0 the offset 0x090 is unmapped.
+
+LAST_STATUS is a core-domain offset like the counters, so neither ready is asserted for it while the core's port clear or domain reset is asserted.
+A read returns the value before the edge that completes its address transfer.
+So a read whose address transfer completes at the edge that accepts a status beat returns the previous status, and the new one is read from the next access on.
+A read that completes its address transfer at the last edge before a core reset takes hold returns the status held then.
+A read that meets the reset waits until the reset ends, and then returns 0 unless a status beat has been accepted since.
 
 Resets
 ------
@@ -212,8 +228,9 @@ With the reset first sampled high at edge m, the port clear and the domain reset
    chain outputs          keep following the inputs, with the own depth and iterations at 0
    estimate held          0
    counters               0
+   LAST_STATUS (1.1)      0
    AXI registers          unchanged
-   AXI to core addresses  neither ready is asserted for a core-domain offset (0x080 to 0x08C) while the core's port clear or domain reset is asserted
+   AXI to core addresses  neither ready is asserted for a core-domain offset (0x080 to 0x08C, and 0x090 from release 1.1) while the core's port clear or domain reset is asserted
    ====================== =========================================================================
 
 The AXI slave sees the core's port clear one AXI cycle before the core's domain reset acts.
@@ -231,6 +248,7 @@ No access to a core-domain offset is left waiting for a response.
    AXI registers          take their reset values
    decoding               continues with the reset values of CONTROL, the thresholds and the table
    counters               unchanged
+   LAST_STATUS (1.1)      unchanged
    ====================== =========================================================================
 
 An access can start in the first cycle after either reset ends: the first ready rises in the cycle after the valid is seen.
@@ -248,6 +266,7 @@ Requests that meet
    posterior read and write of one word         never in one cycle, by the schedule in the plan
    table or threshold write and lookup          the lookup samples the thresholds at one clk edge and the table at the next. A write that completes at its edge or later is not seen, an earlier one is
    counter read while counting                  the read returns the value before the edge that completes the address transfer, which holds the events up to two clk edges earlier
+   LAST_STATUS read and status beat at one edge the read returns the previous status (release 1.1)
    counter clear while counting                 the clear wins in the clk cycles of the AXI cycle after the write transfer, so events there are lost
    read and write of one register at one edge   the read returns the value before the write
    write address and read address at one edge   both complete, independently

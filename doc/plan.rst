@@ -294,3 +294,50 @@ The grid uses M1 and M2 rails and M5, M6 and M7 straps, with straps over the mac
 The block's supply pins are its M7 straps, and the top's M8 and M9 mesh feeds them.
 
 The sizes derived from the first synthesis and placement are recorded in the run table and the README.
+
+Engineering changes
+-------------------
+
+Release 1.1 is release 1.0 with one functional change, the LAST_STATUS register of the interface, made as an ECO on the routed 1.0 database.
+The RTL, the constraints and the flow scripts of 1.0 stay as they are, so ``make`` still rebuilds the 1.0 database, and the ECO starts from it.
+The RTL and testbench change is ``eco/last_status.patch``, which make applies to copies of ``rtl/``, ``tb/`` and ``tests/units/`` under ``build/eco/src``.
+
+.. table:: ECO stages (``make eco``)
+
+   ================ ===================================== =============================================================================================
+   Stage            Script                                Result
+   ================ ===================================== =============================================================================================
+   synthesis        ``tools/synth.tcl``                   the patched RTL, synthesized whole as in 1.0
+   patch            ``eco/cones.py``                      the fan-in cones of the registers that the change adds or alters
+   reference        ``eco/netlist.tcl``                   the 1.0 synthesized netlist with the patch, which the layout is proved against
+   layout           ``eco/layout.tcl``                    the patch in the routed 1.0 database, placed, stitched, clocked, repaired and globally routed
+   detailed routing ``flow/route_detail.tcl``             as in 1.0, on the changed nets
+   fill             ``flow/fill.tcl``                     as in 1.0
+   final            ``flow/final.tcl``                    as in 1.0: database, DEF and parasitics
+   netlist and GDS  ``flow/netlist.tcl``, ``flow/gds.py`` as in 1.0
+   frozen list      ``eco/frozen.py``                     the 1.0 cells that the change removed, for the sign-off's frozen check
+   ================ ===================================== =============================================================================================
+
+The registers that the change adds or alters are listed in ``eco/eco.mk`` (ECO_REGISTERS), and ``eco/cones.py`` fails on a new register that the list does not name.
+Each listed register takes its fan-in cone from the new synthesis.
+A cone ends at registers, ports and macros, and also at any net whose structure the 1.0 synthesized netlist already holds under a name that the routed 1.0 netlist still drives from the same cell, so the patch reuses the frozen gates wherever the two syntheses agree.
+
+Synthesis of the whole patched RTL changes the structure behind about 10,000 register inputs that the change does not touch, u_governor.group_count among them.
+Proved against 1.0's structure, those points would rest on the equivalence proof of two different adder trees, which sign-off leaves undecided (see the design review, finding 14).
+The reference netlist of 1.1 is therefore the 1.0 synthesized netlist with the patch applied, and ``make equiv-eco`` proves it equal to the patched RTL.
+The layout is then proved against that reference, where every unchanged cone is the same gates as in 1.0.
+
+The layout stage works on the routed 1.0 database as follows.
+
+- Fill is removed and incremental global routing is opened, so the wires of unchanged nets stay.
+- The patch is applied: new flops come in as the scan flop of the same drive and threshold, and gates that the change leaves without a load are removed.
+- Each added cell starts at the mean of the pins on its nets, and global placement then moves the added cells alone, with every 1.0 cell locked, before legalization.
+- Each new flop joins the clk leaf of the nearest flop on the ungated clk tree, at most four new flops to a leaf.
+- The new flops enter the scan chains in runs of eight from west to east, each run after the nearest ungated clk flop of a chain that takes no other run and behind a buffer of its own, so that hold repair can act on the hop.
+- Setup and hold are repaired on placement estimates and again on the global routes, with the flow's margins. 1.0 cells keep their size, and only nets that added cells drive take buffers, so the repair works on the new paths alone.
+- The stage stops if any 1.0 cell has moved.
+
+The configuration ``signoff/sdfec_eco.toml`` holds the sign-off of 1.1.
+It includes the same limits and the same shared settings as 1.0 (``signoff/sdfec.common.toml``), and its [frozen] table, ``signoff/sdfec_eco_frozen.toml``, keeps the ports, pins, pin order, outline, placement and clock tree of the routed 1.0 DEF, with the removed cells and the added clock sinks named as exceptions.
+Its goals bound the cells added and the cells moved.
+The ceiling on cells added is taken from the patch before the layout stage runs: the synthesized patch, one hold buffer for each endpoint that the patch adds or rewires, and 5% of its gates for repair.
