@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 Each finding below was shown with a failing case, and the plan was changed where a fix is given.
-Findings 11 to 13 come from a second reading of the plan and the requirements.
+Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, and findings 17 and 18 from the LAST_STATUS change of release 1.1.
 The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), model test, own check or sign-off run that covers each finding.
 
 .. table:: Findings
@@ -58,4 +58,28 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
        transfer (latest codeword or all since the            codeword's iterations and depth, held until
        last transfer) is undefined, and a running            the next, zero before the first
        sum overflows 8 bits
+   14  The sign-off's RTL check leaves 9 of 28,128  medium   each group count is a sum of 16 zero flags,    sign-off equiv of 1.1 with every
+       compare points (u_governor.group_count) to            which the RTL adds as a tree of pairs and      point proved, make equiv-eco
+       random cycles, and a netlist check of the             synthesis builds from full adders in an order
+       ECO fails on any undecided point                      of its own, and the sign-off's bounded SAT
+                                                             sweep does not match the middle bits of two
+                                                             such trees. The ECO's reference netlist keeps
+                                                             the 1.0 gates of every unchanged cone, so the
+                                                             netlist check compares equal structures
+   15  The cells figure of the limits (100,000)     low      none, because it is the specification's        sign-off size and placement
+       reads as a miss of the planned 50,000                 ceiling, set at twice the planned count since
+                                                             synthesis settings alone move the count by
+                                                             half. 46,748 cells are placed in 1.0 and
+                                                             47,011 in 1.1
+   16  The hand-off views time the func mode alone, medium   none in 1.1. Shift runs at 100 MHz with 445 ps open item in the README
+       so a top cannot time the block's scan shift           of setup slack at SS inside the block, and a
+       from them                                             top times its scan ports flat from the netlist
+                                                             and SPEF
+   17  A LAST_STATUS read whose address transfer    medium   the read returns the value before the edge of  bench run last_status (status beat
+       meets the acceptance of a status beat could           its address transfer, so the previous status   at a read)
+       return either status
+   18  A LAST_STATUS read during a core reset could medium   0x090 is a core-domain offset, so no ready is  bench run last_status (core
+       return the cleared value or hang                      given while the core's port clear or domain    reset), register-file unit test
+                                                             reset is asserted, and the read returns 0
+                                                             after the reset
    === ============================================ ======== ============================================== ==================================

@@ -193,6 +193,7 @@ A read returns the value before the edge that completes its address transfer.
 So a read whose address transfer completes at the edge that accepts a status beat returns the previous status, and the new one is read from the next access on.
 A read that completes its address transfer at the last edge before a core reset takes hold returns the status held then.
 A read that meets the reset waits until the reset ends, and then returns 0 unless a status beat has been accepted since.
+The offsets 0x091 to 0x09F other than 0x090 are unmapped, and are answered at once with SLVERR, also during a core reset.
 
 Resets
 ------
@@ -234,7 +235,7 @@ With the reset first sampled high at edge m, the port clear and the domain reset
    ====================== =========================================================================
 
 The AXI slave sees the core's port clear one AXI cycle before the core's domain reset acts.
-So an access to a core-domain offset that completes its address transfer at the last edge before the hold takes hold still completes with OKAY: a read returns the counter value sampled at that edge, and a clear lands in the reset.
+So an access to a core-domain offset that completes its address transfer at the last edge before the reset takes hold still completes with OKAY: a read returns the counter value sampled at that edge, and a clear lands in the reset.
 No access to a core-domain offset is left waiting for a response.
 
 .. table:: AXI reset (axi_rst_n) alone
