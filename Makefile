@@ -23,7 +23,7 @@ reports: $(REPORT_FILES) $(FLOW_BUILD)/reports/congestion.png $(FLOW_BUILD)/repo
 flow-ci: $(FLOW_BUILD)/synth/cells.txt $(FLOW_BUILD)/place/cells.txt $(FLOW_BUILD)/checks/func.txt $(FLOW_BUILD)/checks/shift.txt $(FLOW_BUILD)/checks/floorplan.txt
 
 # equivalence of the synthesized and the placed netlist to the RTL
-.PHONY: equiv ci ci-function ci-eco ci-early ci-model ci-units
+.PHONY: equiv ci ci-function ci-eco ci-early ci-model ci-units ci-units-eco
 
 equiv: equiv-synth equiv-placed
 
@@ -41,7 +41,7 @@ define ci_signoff
 	  || { echo "$(2): no clean SIGNOFF PARTIAL"; exit 1; }
 endef
 
-ci: ci-function ci-eco flow-ci equiv ci-early ci-model ci-units checks-placed
+ci: ci-function ci-eco flow-ci equiv ci-early ci-model ci-units ci-units-eco checks-placed
 
 ci-function:
 	$(call ci_signoff,--only $(CI_FUNCTION_CHECKS),ci-function)
@@ -58,6 +58,10 @@ ci-model:
 
 ci-units:
 	env SIMULATOR="$(SIMULATOR)" UNIT_BUILD=$(abspath $(CHECK_BUILD))/units tests/units/run.sh all
+
+# the patched copy's unit benches on the patched RTL
+ci-units-eco: eco-source
+	env SIMULATOR="$(SIMULATOR)" UNIT_BUILD=$(abspath $(CHECK_BUILD))/units-eco $(ECO_SOURCE)/tests/units/run.sh all
 
 # clock tree, routing, fill, GDS and the final netlist
 .PHONY: cts route final gds signoff

@@ -42,14 +42,14 @@ eco: $(ECO_BUILD)/final/sdfec.odb $(ECO_BUILD)/final/sdfec.v $(ECO_BUILD)/final/
 
 eco-source: $(ECO_SOURCE)/rtl/files.f
 
-# patched copies of the RTL, the bench and the unit benches
+# patched copies of the RTL, the bench and the unit benches, with the models that the units take
 $(ECO_BUILD)/stamps/source: FORCE
-	@$(STAMP) $@ $(ECO_PATCH) $(RTL_SOURCES) $(FILELIST) tb/sdfec_tb.sv $(wildcard tests/units/*.sv)
+	@$(STAMP) $@ $(ECO_PATCH) $(RTL_SOURCES) $(FILELIST) tb/sdfec_tb.sv $(wildcard tests/units/*) $(wildcard sim/*.v)
 
 $(ECO_SOURCE)/rtl/files.f: $(ECO_BUILD)/stamps/source
 	rm -rf $(ECO_SOURCE)
 	@mkdir -p $(ECO_SOURCE)/tests
-	cp -r rtl tb $(ECO_SOURCE)/
+	cp -r rtl tb sim $(ECO_SOURCE)/
 	cp -r tests/units $(ECO_SOURCE)/tests/
 	patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $(ECO_PATCH)
 	sed -e 's#^rtl/#$(ECO_SOURCE)/rtl/#' $(FILELIST) > $(ECO_SOURCE)/files.f

@@ -18,3 +18,22 @@ sdfec,setup_slack_ns,0.042466
 sdfec,synth_cells,37994
 sdfec,timed_endpoints,37884
 sdfec,wire_length_um,498306
+sdfec_eco,bench_chain_cycles,2
+sdfec_eco,bench_codeword_cycles,517
+sdfec_eco,bench_iteration_cycles,151
+sdfec_eco,bench_swap_cycles,20
+sdfec_eco,bench_workload_from_ns,203
+sdfec_eco,bench_workload_to_ns,13787
+sdfec_eco,cell_area_um2,7114.43
+sdfec_eco,core_area_um2,20431.6
+sdfec_eco,die_area_um2,21347.9
+sdfec_eco,excepted_endpoints,8
+sdfec_eco,exceptions,4
+sdfec_eco,hold_slack_ns,0.012514
+sdfec_eco,max_delays_ns,0.5
+sdfec_eco,period_ns,1
+sdfec_eco,power_mw,110.925
+sdfec_eco,setup_slack_ns,0.043069
+sdfec_eco,synth_cells,38224
+sdfec_eco,timed_endpoints,38012
+sdfec_eco,wire_length_um,506861
