@@ -3,8 +3,8 @@ Integration notes
 
 The macro ``sdfec`` is placed eight times in a row, west to east, with each copy's east edge abutting the next copy's west edge.
 The chain pins of the two edges lie at identical offsets and on identical layers, so chain_e_* of one copy meets chain_w_* of the next with no routing.
-The flow writes the GDS, the final netlist, the SPEF and the routed DEF under ``build/flow/final/``, and the SDC of each mode stands in ``constraints/``.
-``make handoff`` writes the abstract, the Liberty views at SS, TT and FF, the SPEF of each corner and the pin order from that database, and ``views/README.rst`` describes them.
+The flow writes the GDS, the final netlist, the SPEF and the routed DEF of 1.0 under ``build/flow/final/``, ``make eco`` those of 1.1 under ``build/eco/final/``, and the SDC of each mode stands in ``constraints/``.
+``make handoff`` and ``make eco-views`` write the abstract, the Liberty views at SS, TT and FF, the SPEF of each corner and the pin order from those databases, and ``views/README.rst`` describes them.
 
 Clocks
 ------
@@ -83,6 +83,29 @@ Each limit was timed again at the limit, with a worst slack of +0.1 ps, and 1 ps
 
 The figures come from ``make check-abutment check-pair-timing`` on the layout of run 5 in the run table (commit 9de8e7c), with the views that ``make handoff`` wrote from it and that ``views/`` holds.
 The views match the flat timing of one copy within 1.2 ps on every arc at every corner (``make check-liberty``, see ``views/README.rst``).
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the outline, pins, pin order, supply straps and placement of 1.0, so its abstract and pin order equal those of 1.0, and a top built for 1.0 takes 1.1 without change.
+Its Liberty views (``views/1.1/``) differ from those of 1.0 by the small timing changes of the ECO.
+On the 1.1 layout ``make eco-checks`` gave the figures below, with the 1.0 ones in brackets.
+
+.. table:: Two copies of release 1.1
+
+   =================================== ===================================================
+   Figure                              Release 1.1 (1.0)
+   =================================== ===================================================
+   chain setup at SS, Liberty          +548.1 ps, depth[0] (+548.0 ps)
+   chain hold at FF, Liberty           +95.8 ps, estimate[1] (+96.0 ps)
+   east clk after the west copy's      at most 95.8 ps (95.9 ps)
+   east clk before the west copy's     at most 548.1 ps (547.9 ps)
+   flat against Liberty                within 1.7 ps (1.7 ps)
+   views against flat timing of a copy 0.9, 0.6 and 0.7 ps at SS, TT and FF (1.1, 0.7, 0.8)
+   abutment                            21 of 21 chain pins, rows, rails and straps as in 1.0
+   =================================== ===================================================
+
+The static drop of 1.1 is 1.35% on VDD and 1.08% on VSS, as in 1.0, and its power in the workload 110.9 mW.
 
 Resets
 ------

@@ -16,13 +16,16 @@ The records of runs that decided something are in this folder.
    3   d30a322 sign-off  +74.0 ps 0        +7.1 ps  0        0       49,792 21,348  ``03_first_routed.rst``
    4   5135d6c sign-off  +86.6 ps 0        +12.3 ps 0        0       48,460 21,348  ``04_grid_and_signoff.rst``
    5   9de8e7c sign-off  +42.5 ps 0        +11.9 ps 0        0       46,748 21,348  ``06_hold_buffers.rst``
+   6   429a9a1 ECO       +43.1 ps 0        +12.5 ps 0        0       47,011 21,348  ``11_eco_last_status.rst``
    === ======= ========= ======== ======== ======== ======== ======= ====== ======= ==============================
 
 Cells are placed standard cells without taps, fill or macros.
-Runs 3 to 5 are timed by the sign-off at SS for setup and at FF for hold, with extracted parasitics, and their DRC count is the sign-off's.
-The figures of the last whole sign-off are in ``signoff.csv``, written by ``signoff run --record``.
+Runs 3 to 6 are timed by the sign-off at SS for setup and at FF for hold, with extracted parasitics, and their DRC count is the sign-off's.
+Run 6 is release 1.1, the ECO of ``make eco`` on the routed database of run 5's design, signed off by ``signoff run signoff/sdfec_eco.toml --record``.
+The figures of the last whole sign-off of each configuration are in ``signoff.csv``, written by ``signoff run --record``, under the names sdfec (1.0) and sdfec_eco (1.1).
 
 The other records are not runs of the flow.
 ``05_mutant_draws.rst`` records the mutant draws with seeds 1 to 3, ``07_timing_paths.rst`` the worst paths of run 5, ``08_handoff_views.rst`` the hand-off views and the two abutted copies, and ``09_drc_draws.rst`` the DRC deck over further windows of run 5.
 Run 5 was timed, checked and recorded by ``signoff run signoff/sdfec.toml -D flow=build/flow3 -j 6 --record`` on a build of the committed flow, which gave SIGNOFF PASS with 29 checks passed.
-The pictures in ``img/`` are written by ``flow/picture.tcl`` (``make final`` writes ``reports/routed.png``), and ``doc/layout.png`` is the placed layout of run 5 from the same script at 0.25 um a pixel, halved.
+``img/routed_eco.png`` is the routed layout of run 6 from ``flow/picture.tcl``, and ``img/eco_patch.png`` shows its patch cells alone, written by ``eco/picture.tcl`` (``PICTURE_DEF=build/eco/final/sdfec.def``, ``PICTURE_PNG``, ``PICTURE_RESOLUTION=0.25``, with OpenROAD offscreen).
+The other pictures in ``img/`` are written by ``flow/picture.tcl`` (``make final`` writes ``reports/routed.png``), and ``doc/layout.png`` is the placed layout of run 5 from the same script at 0.25 um a pixel, halved.
