@@ -58,14 +58,16 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
        transfer (latest codeword or all since the            codeword's iterations and depth, held until
        last transfer) is undefined, and a running            the next, zero before the first
        sum overflows 8 bits
-   14  The sign-off's RTL check leaves 9 of 28,128  medium   each group count is a sum of 16 zero flags,    sign-off equiv of 1.1 with every
-       compare points (u_governor.group_count) to            which the RTL adds as a tree of pairs and      point proved, make equiv-eco
-       random cycles, and a netlist check of the             synthesis builds from full adders in an order
-       ECO fails on any undecided point                      of its own, and the sign-off's bounded SAT
-                                                             sweep does not match the middle bits of two
-                                                             such trees. The ECO's reference netlist keeps
-                                                             the 1.0 gates of every unchanged cone, so the
-                                                             netlist check compares equal structures
+   14  The sign-off's RTL check leaves 9 of 28,128  medium   none for the RTL check. Each group count sums  sign-off equiv of 1.1 with every
+       compare points (u_governor.group_count) to            16 zero flags, which the RTL adds as a tree of point proved, make equiv-eco
+       random cycles, and a netlist check of the             pairs and synthesis builds from full adders in
+       ECO fails on any undecided point                      an order of its own, and the check's SAT
+                                                             proof, bounded at 3,000 conflicts
+                                                             (rtl/abc.log.cmd and points.txt in its
+                                                             folder), does not match the two trees. The
+                                                             ECO's reference netlist keeps the 1.0 gates of
+                                                             every unchanged cone, so the netlist check
+                                                             compares equal structures
    15  The cells figure of the limits (100,000)     low      none, because it is the specification's        sign-off size and placement
        reads as a miss of the planned 50,000                 ceiling, set at twice the planned count since
                                                              synthesis settings alone move the count by

@@ -100,3 +100,25 @@ What failed on the way
 - The first frozen table excepted ``eco_*``, which the check refused, since added cells are no change to a 1.0 cell. The table now lists the removed cells and the new clock sinks.
 - A sub-make of the own checks with FLOW_BUILD at the ECO's folder rebuilt the patch from the reference netlist (0 cells) and started the layout stage before it was stopped. The checks now take the ECO's files through their own variables, and the ECO's rules stay out of the hand-off sub-make.
 - The ceiling on cells added was first set at 915 (the patch, one hold buffer for each input of a new flop, 5% of the gates), before the first whole layout. A trial with the flow's hold margin on every new endpoint then needed 932 cells, since the altered registers' inputs need hold buffers as well, so the rule became one buffer for each of the 102 endpoints (952) before this run.
+
+Release run
+-----------
+
+``make signoff`` from a clean checkout of 429a9a1 with an empty build folder took 61 min 27 s.
+It rebuilt 1.0 to GDS, applied the ECO and wrote the views of both releases, then gave SIGNOFF PASS on ``signoff/sdfec.toml`` (29 checks passed) and on ``signoff/sdfec_eco.toml`` (30 checks passed, with the run record 21 of 21 and the goals 13 of 13).
+``make checks`` and ``make eco-checks`` passed on the two layouts, and ``make equiv-eco`` proved the reference of 1.1 in 14 s.
+The committed views and the frozen table equal the rebuilt ones, so the checkout stayed clean.
+``signoff run signoff/sdfec_eco.toml --release -j 6`` then gave SIGNOFF PASS on that build in 35 min 20 s, with nothing open.
+
+.. code-block:: text
+
+   SIGNOFF PASS sdfec: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   PASS  frozen       7 of 7 items passed, 456 s
+           note: placement: frozen.except allows 631 changes
+           note: clock_tree: frozen.except allows 32 changes
+   PASS  goals        13 of 13 items passed, 0 s
+   SIGNOFF PASS sdfec_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   PASS equiv eco: equivalent in 14 s
+
+The lock check is not applicable in a clean clone, which has no locked limits beside it.
+
