@@ -6,6 +6,7 @@ include tools/equiv.mk
 include flow/handoff.mk
 include scripts/pair.mk
 include scripts/liberty.mk
+include grade/grade.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 
