@@ -29,3 +29,15 @@ equiv-placed: $(EQUIV_PLACED_NETLIST)
 # the patched reference netlist of 1.1 against the patched RTL
 equiv-eco: $(ECO_BUILD)/synth/sdfec.v
 	env EQUIV_FILES=$(ECO_SOURCE)/files.f $(EQUIV) $(EQUIV_BUILD)/eco $<
+
+# the grade's synthesized and placed netlists against the grade's patched RTL
+.PHONY: equiv-grade equiv-grade-synth equiv-grade-placed
+
+equiv-grade: equiv-grade-synth equiv-grade-placed
+
+equiv-grade-synth: grade-place
+	env EQUIV_FILES=$(GRADE_SOURCE)/files.f $(EQUIV) $(EQUIV_BUILD)/grade_synth $(GRADE_BUILD)/synth/sdfec.v
+
+equiv-grade-placed: grade-netlist-placed
+	env EQUIV_FILES=$(GRADE_SOURCE)/files.f $(EQUIV) $(EQUIV_BUILD)/grade_placed $(GRADE_CHECK_BUILD)/netlist/placed.v \
+	  --remove-port scan_out --constant scan_en=0
