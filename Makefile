@@ -24,15 +24,15 @@ reports: $(REPORT_FILES) $(FLOW_BUILD)/reports/congestion.png $(FLOW_BUILD)/repo
 flow-ci: $(FLOW_BUILD)/synth/cells.txt $(FLOW_BUILD)/place/cells.txt $(FLOW_BUILD)/checks/func.txt $(FLOW_BUILD)/checks/shift.txt $(FLOW_BUILD)/checks/floorplan.txt
 
 # equivalence of the synthesized and the placed netlist to the RTL
-.PHONY: equiv ci ci-function ci-eco ci-early ci-model ci-units ci-units-eco
+.PHONY: equiv ci ci-function ci-eco ci-early ci-grade ci-grade-early ci-model ci-units ci-units-eco ci-units-grade
 
 equiv: equiv-synth equiv-placed
 
 # the test of every landing
 CI_RUNS := build/signoff-runs
 CI_CORES := 4
-CI_FUNCTION_CHECKS := lock,design,bench,mutants,coverage
-CI_ECO_CHECKS := lock,design,bench
+CI_RELEASED_CHECKS := lock,design,bench
+CI_GRADE_CHECKS := lock,design,bench,mutants,coverage
 
 # a partial sign-off run passes on the verdict SIGNOFF PARTIAL with no failed check
 define ci_signoff
@@ -42,17 +42,27 @@ define ci_signoff
 	  || { echo "$(2): no clean SIGNOFF PARTIAL"; exit 1; }
 endef
 
-ci: ci-function ci-eco flow-ci equiv ci-early ci-model ci-units ci-units-eco checks-placed
+# releases 1.0 and 1.1 keep their benches, and the grade has the bench, mutants, coverage, the
+# flow through placement with its checks, the early sign-off and equivalence of its placed netlist
+ci: ci-function ci-eco ci-grade grade-flow-ci grade-checks-placed ci-grade-early equiv-grade-placed ci-model ci-units \
+  ci-units-eco ci-units-grade
 
 ci-function:
-	$(call ci_signoff,--only $(CI_FUNCTION_CHECKS),ci-function)
+	$(call ci_signoff,--only $(CI_RELEASED_CHECKS),ci-function)
 
 # the patched bench of 1.1 on the patched RTL
 ci-eco: eco-source
-	$(call ci_signoff,--only $(CI_ECO_CHECKS),ci-eco,signoff/sdfec_eco.toml)
+	$(call ci_signoff,--only $(CI_RELEASED_CHECKS),ci-eco,signoff/sdfec_eco.toml)
 
 ci-early: $(FLOW_BUILD)/place/sdfec.odb
 	$(call ci_signoff,--early $(FLOW_BUILD)/place/sdfec.def,ci-early)
+
+# the 1.1 bench on the grade's RTL
+ci-grade: grade-source
+	$(call ci_signoff,--only $(CI_GRADE_CHECKS),ci-grade,signoff/sdfec_1200.toml)
+
+ci-grade-early: grade-place
+	$(call ci_signoff,--early $(GRADE_BUILD)/place/sdfec.def,ci-grade-early,signoff/sdfec_1200.toml)
 
 ci-model:
 	$(PYTHON) -m model.selftest
@@ -63,6 +73,9 @@ ci-units:
 # the patched copy's unit benches on the patched RTL
 ci-units-eco: eco-source
 	env SIMULATOR="$(SIMULATOR)" UNIT_BUILD=$(abspath $(CHECK_BUILD))/units-eco $(ECO_SOURCE)/tests/units/run.sh all
+
+ci-units-grade: grade-source
+	env SIMULATOR="$(SIMULATOR)" UNIT_BUILD=$(abspath $(CHECK_BUILD))/units-grade $(GRADE_SOURCE)/tests/units/run.sh all
 
 # clock tree, routing, fill, GDS and the final netlist
 .PHONY: cts route final gds signoff
@@ -80,12 +93,15 @@ gds: $(FLOW_BUILD)/final/sdfec.gds
 
 handoff: $(HANDOFF_BUILT) $(HANDOFF_VIEWS)
 
-# the sign-off verdicts of 1.0 and 1.1, then the project's own checks of what they do not measure
-signoff: final gds handoff eco eco-views
+# the sign-off verdicts of 1.0, 1.1 and the 1.2 GHz grade, then the project's own checks of what
+# they do not measure
+signoff: final gds handoff eco eco-views grade grade-views
 	failed=0; \
 	signoff run signoff/sdfec.toml || failed=1; \
 	signoff run signoff/sdfec_eco.toml || failed=1; \
+	signoff run signoff/sdfec_1200.toml || failed=1; \
 	$(MAKE) checks || failed=1; \
 	$(MAKE) eco-checks || failed=1; \
 	$(MAKE) equiv-eco || failed=1; \
+	$(MAKE) grade-checks || failed=1; \
 	exit $$failed

@@ -37,7 +37,7 @@ prepare() {
 mkdir -p $bad
 flow=${FLOW_BUILD:-build/flow}
 cases=("$@")
-[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment pair liberty)
+[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment pair liberty output_clock)
 
 for case in "${cases[@]}"; do
   case $case in
@@ -92,6 +92,9 @@ for case in "${cases[@]}"; do
           --pin chain_w_valid --delay 11 \
         && expect_failure liberty '^FAIL Liberty match: .*\(setup chain_w_valid' \
           "${make[@]}" check-liberty FLOW_BUILD=$flow LIBERTY_CORNERS=SS LIBERTY_VIEWS=$bad/liberty ;;
+    output_clock)
+      expect_failure output_clock '^FAIL output clock: .* at most 200 ps' \
+        "${make[@]}" grade-check-output-clock GRADE_OUTPUT_CLOCK_PS=200 ;;
     *)
       echo "FAIL $case: no such case"
       failed=$((failed + 1)) ;;
