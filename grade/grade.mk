@@ -86,8 +86,9 @@ grade: grade-root
 	$(GRADE_MAKE) final gds $(GRADE_FLOW)/final/cells.txt
 
 # hand-off views of the grade and their committed copies
+# the hand-off files alone, since the inner make's views/ rules would write over those of 1.0
 grade-views: grade
-	$(GRADE_MAKE) handoff
+	$(GRADE_MAKE) $(subst $(FLOW_BUILD)/,$(GRADE_FLOW)/,$(HANDOFF_BUILT))
 	@mkdir -p $(GRADE_VIEWS)
 	for view in $(notdir $(HANDOFF_VIEWS)); do cp $(GRADE_BUILD)/handoff/$$view $(GRADE_VIEWS)/; done
 
