@@ -341,3 +341,61 @@ The configuration ``signoff/sdfec_eco.toml`` holds the sign-off of 1.1.
 It includes the same limits and the same shared settings as 1.0 (``signoff/sdfec.common.toml``), and its [frozen] table, ``signoff/sdfec_eco_frozen.toml``, keeps the ports, pins, pin order, outline, placement and clock tree of the routed 1.0 DEF, with the removed cells and the added clock sinks named as exceptions.
 Its goals bound the cells added and the cells moved.
 The ceiling on cells added is taken from the patch before the layout stage runs: the synthesized patch, one hold buffer for each endpoint that the patch adds or rewires, and 5% of its gates for repair.
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 2.0 is a second speed grade of the same macro, signed off as ``sdfec_1200``.
+It has the function of release 1.1 with clk at 0.833 ns (1.2 GHz) and axi_clk at 1.666 ns (600 MHz, still half of clk and from the same source), and shift stays at 10 ns.
+At five symbols per cycle and 6 GBd a copy still receives a codeword every 614 cycles, so the cycle budgets of the schedule do not change, and neither do the 151-cycle iteration, the 20-cycle swap and the 2-cycle chain.
+Every budget given in time also stays: 450 ps on the LLR and hard-decision ports, 350 ps on the chain ports, 1.0 ns on AXI, 30 ps and 8 ps of uncertainty, 5% OCV, insertion at most 350 ps, skew 80 ps and the chain registers within 25 ps.
+Inside the block that leaves 803 ps between registers, 353 ps after an LLR or hard-decision port, 453 ps after a chain port and 636 ps after an AXI port, each before setup and OCV.
+
+The grade takes the slot of release 1.0 in the row.
+Its outline, pins, layers, pin order and chain pin offsets are those of 1.0, its abstract equals the 1.0 abstract, and the sign-off's frozen check compares its ports, pin shapes, pin order and outline with the routed 1.0 DEF.
+
+The grade's RTL is ``rtl/`` with ``eco/last_status.patch`` and then ``grade/speed_1200.patch``, which ``make grade-source`` applies to copies under ``build/grade/src``, since ``rtl/`` stays that of 1.0 for the releases that stand on it.
+It is laid out in full from synthesis by the 1.0 flow, which ``make grade`` runs in the folder ``build/grade/root``.
+That folder links to the project's files, with the grade's own files in place of those of the same name: ``grade/constraints/sdfec_func.sdc`` (the two periods), ``grade/flow/route_global.tcl``, ``grade/scripts/pair.sdc`` and the synthesis script ``tools/grade/synth.tcl``.
+The flow's stages, scripts and settings are otherwise those of 1.0.
+
+The RTL changes below were made after a trial of the 1.1 RTL at 0.833 ns with no timing change, synthesized and placed with the scan flops, clock gates, OCV and uncertainty in (``runs/13_grade_trial.rst``).
+None of them moves a cycle, so every cycle figure of the testbench stays as in 1.0.
+
+.. table:: Changes of the grade and the paths that they fix
+
+   ==================================== ============================================================ ========================================
+   Change                               Path                                                         Slack at SS, before and after
+   ==================================== ============================================================ ========================================
+   synthesis at the higher effort       lane position compare to posterior_new, built as a ripple    -41.0 ps to +16.1 ps at placement
+   (``tools/grade/synth.tcl``)          carry of single-drive full adders
+   AXI read address registered          s_axi_araddr through the register decode and the 64:1 read   -12.3 ps to +102.0 ps at placement (AXI
+   (``sdfec_axi``)                      multiplexer to read_data, 24 cells deep                      unit)
+   lane sums formed beside the select   the minimum select and the message sign ahead of the Q and   lanes +23.0 ps after routing
+   (``sdfec_lane``)                     posterior adders, from u_ctrl.lane_edge_2 to 64 lanes
+   egress terms for both values of      hd_ready through the credit count, the buffer fill and the   +11.7 ps to +26.8 ps at sign-off
+   hd_ready (``sdfec_io``)              entry clock-gate enables
+   slew repaired with a tenth in hand   seven long nets 0.1 to 1.2 ps over the 320 ps slew limit at  7 pins over to none at sign-off
+   (``grade/flow/route_global.tcl``)    SS after extraction
+   ==================================== ============================================================ ========================================
+
+The AXI slave takes the read address at every axi_clk edge at which arready is low, so it holds the address of the edge that raises arready.
+AXI4-Lite holds araddr from the assertion of arvalid until the transfer, so that register equals the port at the transfer, one cycle later, and the read decode and the read multiplexer start from it with a full cycle.
+arready is still decided from the port address, so no core-domain offset gets a ready while the core is in reset (design review, finding G3), and the read latency is that of 1.0.
+The write channel is left as it is, since its decode has 97 ps of slack at SS.
+
+In each lane, Q and the new posterior are formed for both stored minima and both signs of the message, and the position compare and the sign pick one of the four saturated sums at the end, so the compare with the controller's edge index runs beside the adders instead of ahead of them.
+In the egress, every register and clock-gate enable that hd_ready reaches is formed for a free and for a held port register, and port_free, one gate after hd_ready, selects between them.
+
+The other candidates of the review were left out, because the paths did not ask for them.
+After layout the governor's lookup has 32.1 ps of slack at SS, so its threshold comparison keeps its one cycle and the lookup keeps its schedule.
+The LLR inputs are not registered on entry, since their paths into the reverse shifter and the controller hold 34 to 38 ps after the tree.
+No stage was added inside a layer, so no change of the architecture needed a review of its own.
+The two fixed latencies hold: the stop decision steers the next posterior read address in the cycle after the last flag update (108.3 ps of slack after layout), and the chain takes exactly two cycles.
+
+Macro placement, the grid and the clock tree are those of 1.0.
+No path of the grade's worst sixteen ends at or starts from a memory, and the posterior read enables keep 108.3 ps, so the macros stay where 1.0 put them.
+The grid keeps its M7 pitch of 5.4 um, because the grade's static drop of 1.53% on VDD stays under the 2% limit with the top's feeds of 1.0.
+The registers behind llr_ready and the hard-decision outputs need a clock insertion of at most about 260 ps at SS (finding G1), since an output path is that insertion, the clock-to-output delay and the pin drive.
+The 1.0 tree reaches them on leaves at the mean arrival (221.6 ps), and the latest of them, u_io.llr_ready, at 235.4 ps, so they need no branch of their own, and ``make grade-check-output-clock`` fails the layout if any of them is clocked later than 260 ps.
+Synthesis and repair choose the threshold of each cell by its path, and 8.2% of the cells are SLVT against the limit of 28%.

@@ -25,6 +25,12 @@ Patch
 A whole synthesis of the patched RTL gives 38,066 cells against 37,994 for 1.0, and the structure behind 10,183 register input pins differs between the two, u_governor.group_count among them, although the change reaches only the 70 listed.
 The patch therefore takes from it only the cones of those registers, and ``make equiv-eco`` proved the 1.0 synthesized netlist with the patch equal to the patched RTL in 14 s.
 
+The patch is large for the change it makes.
+Each of the 38 altered registers takes its whole new cone, so the AXI read path is built again from the read address to read_data, and 779 gates are added and 631 removed for one 32-bit register.
+A change that kept the 1.0 read multiplexer and put one select stage for LAST_STATUS after it would need about one multiplexer input for each of the 32 read_data bits and a decode term, so a small fraction of these cells.
+A metal-only change of this size would also not fit the spare cells of a layout, since 1.0 has none placed for it.
+The ECO stands as signed off, and the README lists this among the open items.
+
 Layout
 ------
 

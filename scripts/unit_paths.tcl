@@ -4,13 +4,14 @@ set corners {slow SS}
 source flow/corners.tcl
 set_thread_count 4
 
+# a routed layout's port budgets count from the mean clock arrival, as in the flow after the tree
 read_db $::env(UNIT_DB)
-read_sdc constraints/sdfec_func.sdc
 if {[info exists ::env(UNIT_SPEF)] && $::env(UNIT_SPEF) ne ""} {
-  set ::clock_tree_built 1
   read_spef $::env(UNIT_SPEF)
-  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_sdc constraints/sdfec_func.sdc
 } else {
+  read_sdc constraints/sdfec_func.sdc
   source $platform/setRC.tcl
   set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_LAYERS)
   estimate_parasitics -placement
