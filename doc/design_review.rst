@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 Each finding below was shown with a failing case, and the plan was changed where a fix is given.
-Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, and findings 17 and 18 from the LAST_STATUS change of release 1.1.
+Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, findings 17 and 18 from the LAST_STATUS change of release 1.1, findings 19 and 20 from a reading of release 1.1, and findings G1 to G3 from the review of the plan of the 1.2 GHz grade (release 2.0).
 The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), model test, own check or sign-off run that covers each finding.
 
 .. table:: Findings
@@ -84,4 +84,27 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
        return the cleared value or hang                      given while the core's port clear or domain    reset), register-file unit test
                                                              reset is asserted, and the read returns 0
                                                              after the reset
+   19  The README names tags v1.0 and v1.1 that the low      the README names the commit of each release    README
+       repository does not hold, so a reader cannot
+       find a release by them
+   20  The ECO of 1.1 takes the whole cone of the   medium   none in 1.1, which is signed off as built. A   ``runs/11_eco_last_status.rst``,
+       AXI read path, adding 779 gates and removing          change that keeps the 1.0 read multiplexer     open item in the README
+       631 for one 32-bit register, which a                  and adds a last select stage would need far
+       metal-only change could not fit in spare              fewer cells
+       cells
+   G1  At 0.833 ns an output path is the clock      medium   the registers behind llr_ready and the hard    sign-off output timing at SS
+       insertion at its register, clock-to-output            decisions need an insertion of at most about   (+114.3 ps at llr_ready), make
+       and the pin drive, so an insertion of 350 ps          260 ps at SS, which an own check holds on the  grade-check-output-clock (latest
+       (the limit) at llr_ready, hd_valid, hd_last           grade's layout. No new limit, since the        of 67 registers 235.4 ps at SS)
+       and hd_data misses the 450 ps budget by               sign-off times every output against its
+       about 88 ps                                           budget
+   G2  The grade draws about a fifth more current   low      none to the block's 2% per rail (finding 10).  sign-off ir on the grade (1.53%
+       than 1.0, so a top whose mesh was sized for           The integration notes give the grade's         VDD, 1.22% VSS), integration
+       1.0 drops more under eight copies                     current on each rail and say that a top        notes, section Release 2.0
+                                                             sized for 1.0 must check its share again
+   G3  A register slice on the AXI inputs raises    medium   only the read address is registered, at the    bench run reset_core on the
+       awready and wready before the address is              edge that raises arready, and awready, wready  grade's RTL (sign-off bench) and
+       decoded, so a write to a core-domain offset           and arready stay registered outputs decided    on its synthesized and routed
+       completes while the core is in reset, and a           from the port address                          netlists (sign-off gatesim)
+       read by arvalid alike
    === ============================================ ======== ============================================== ==================================

@@ -3,8 +3,9 @@ Integration notes
 
 The macro ``sdfec`` is placed eight times in a row, west to east, with each copy's east edge abutting the next copy's west edge.
 The chain pins of the two edges lie at identical offsets and on identical layers, so chain_e_* of one copy meets chain_w_* of the next with no routing.
-The flow writes the GDS, the final netlist, the SPEF and the routed DEF of 1.0 under ``build/flow/final/``, ``make eco`` those of 1.1 under ``build/eco/final/``, and the SDC of each mode stands in ``constraints/``.
-``make handoff`` and ``make eco-views`` write the abstract, the Liberty views at SS, TT and FF, the SPEF of each corner and the pin order from those databases, and ``views/README.rst`` describes them.
+The flow writes the GDS, the final netlist, the SPEF and the routed DEF of 1.0 under ``build/flow/final/``, ``make eco`` those of 1.1 under ``build/eco/final/`` and ``make grade`` those of the 1.2 GHz grade (release 2.0) under ``build/grade/final/``.
+The SDC of each mode stands in ``constraints/``, and the grade's func constraints in ``grade/constraints/``.
+``make handoff``, ``make eco-views`` and ``make grade-views`` write the abstract, the Liberty views at SS, TT and FF, the SPEF of each corner, the SDC of each mode and the pin order from those databases, and ``views/README.rst`` describes them.
 
 Clocks
 ------
@@ -106,6 +107,34 @@ On the 1.1 layout ``make eco-checks`` gave the figures below, with the 1.0 ones 
    =================================== ===================================================
 
 The static drop of 1.1 is 1.35% on VDD and 1.08% on VSS, as in 1.0, and its power in the workload 110.9 mW.
+
+Release 2.0
+-----------
+
+Release 2.0, the 1.2 GHz grade, takes the slot of release 1.0 in the row.
+Its outline, pins, pin order and supply straps are those of 1.0, and its abstract and pin order (``views/2.0/``) equal those of 1.0 byte for byte, so the row's floorplan and its abutment take either grade.
+Its Liberty views are written at the grade's clocks, clk at 0.833 ns and axi_clk at 1.666 ns, with the same 50 ps budget for the offset between the two clock pins, and scan shift stays at 10 ns.
+On the grade's layout ``make grade-checks`` gave the figures below, with those of 1.1 in brackets.
+
+.. table:: Two copies of release 2.0
+
+   =================================== ===================================================
+   Figure                              Release 2.0 (1.1)
+   =================================== ===================================================
+   chain setup at SS, Liberty          +366.5 ps, iterations[6] (+548.1 ps, depth[0])
+   chain hold at FF, Liberty           +104.8 ps, estimate[0] (+95.8 ps, estimate[1])
+   east clk after the west copy's      at most 104.8 ps (95.8 ps)
+   east clk before the west copy's     at most 366.4 ps (548.1 ps)
+   flat against Liberty                within 1.8 ps (1.7 ps)
+   views against flat timing of a copy 2.0, 1.3 and 1.1 ps at SS, TT and FF (0.9, 0.6, 0.7)
+   abutment                            21 of 21 chain pins, rows, rails and straps as in 1.0
+   =================================== ===================================================
+
+The grade draws more current than 1.0.
+In the workload its power is 127.0 mW at the typical corner (0.7 V), against 110.9 mW for 1.1, which is about 181 mA on each of VDD and VSS against 158 mA.
+Of that, 95.2 mW is the memories' (Liberty and the assumed 3 mW and 5 mW), and the standard cells take 31.8 mW, about a fifth more than in 1.1.
+With the top's M8 straps of the Power section below, the grade's static drop is 1.52% on VDD and 1.21% on VSS, against 1.35% and 1.08% for 1.0.
+A top whose mesh was sized for release 1.0 therefore sees about a seventh more current from each copy of the grade, and must check its own share of the drop limit again for a row of the grade.
 
 Resets
 ------

@@ -152,6 +152,8 @@ When both s_axi_awvalid and s_axi_wvalid are high and no response is waiting, s_
 s_axi_bvalid rises in the cycle after the transfer and stays high until s_axi_bready.
 A read works alike: s_axi_arready rises for one cycle in the cycle after s_axi_arvalid is seen with no read data waiting, and s_axi_rvalid with s_axi_rdata and s_axi_rresp rises in the cycle after the transfer and stays until s_axi_rready.
 Read data is sampled at the edge that completes the address transfer.
+As AXI requires, the master must hold s_axi_araddr, s_axi_awaddr, s_axi_wdata and s_axi_wstrb from the assertion of their valid until the transfer.
+Release 2.0 relies on that rule for the read address, which it samples at the edge that raises s_axi_arready, one cycle before the transfer (see Release 2.0 below).
 
 .. table:: Register map
 
@@ -279,3 +281,25 @@ Scan
 There are 16 scan chains, from scan_in[i] to scan_out[i], stitched by location after placement and balanced in length.
 In shift mode (scan_en and test_mode at 1) the chains shift at 100 MHz on both clocks.
 The chains are not part of the RTL, where scan_out is tied low.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade of release 1.1.
+Its ports, register map, reset rules and every cycle figure above are those of release 1.1, and only the clocks change.
+
+.. table:: Clocks of release 2.0
+
+   ========== =========== ========================================================== ===========
+   Clock      Port        Functional                                                 Scan shift
+   ========== =========== ========================================================== ===========
+   clk        clk         0.833 ns (1.2 GHz)                                         10 ns
+   axi_clk    axi_clk     1.666 ns (600 MHz), rising on every second clk edge, same  10 ns
+                          source
+   ========== =========== ========================================================== ===========
+
+The AXI slave of 2.0 takes the read address into a register at every axi_clk edge at which s_axi_arready is low, and decodes the register map and selects the read data from that register.
+s_axi_arready still rises in the cycle after s_axi_arvalid is seen, decided from the port address, so the read latency and the rules for core-domain offsets during a core reset are those of 1.1.
+A master that changes s_axi_araddr while s_axi_arvalid waits for s_axi_arready breaks the AXI rule above, and release 2.0 then reads the offset presented at the edge before the transfer, where 1.1 reads the one presented at the transfer.
+The write channel decodes the port address at the transfer, as in 1.1.
+

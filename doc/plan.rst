@@ -371,9 +371,9 @@ None of them moves a cycle, so every cycle figure of the testbench stays as in 1
    (``tools/grade/synth.tcl``)          carry of single-drive full adders
    AXI read address registered          s_axi_araddr through the register decode and the 64:1 read   -12.3 ps to +102.0 ps at placement (AXI
    (``sdfec_axi``)                      multiplexer to read_data, 24 cells deep                      unit)
-   lane sums formed beside the select   the minimum select and the message sign ahead of the Q and   lanes +23.0 ps after routing
-   (``sdfec_lane``)                     posterior adders, from u_ctrl.lane_edge_2 to 64 lanes
-   egress terms for both values of      hd_ready through the credit count, the buffer fill and the   +11.7 ps to +26.8 ps at sign-off
+   lane sums formed beside the select   the minimum select and the message sign ahead of the Q and   +26.8 ps at sign-off, the worst path
+   (``sdfec_lane``)                     posterior adders, from u_ctrl.lane_edge_2 to 64 lanes        of the grade
+   egress terms for both values of      hd_ready through the credit count, the buffer fill and the   +11.7 ps to +31.3 ps at sign-off
    hd_ready (``sdfec_io``)              entry clock-gate enables
    slew repaired with a tenth in hand   seven long nets 0.1 to 1.2 ps over the 320 ps slew limit at  7 pins over to none at sign-off
    (``grade/flow/route_global.tcl``)    SS after extraction
@@ -382,20 +382,20 @@ None of them moves a cycle, so every cycle figure of the testbench stays as in 1
 The AXI slave takes the read address at every axi_clk edge at which arready is low, so it holds the address of the edge that raises arready.
 AXI4-Lite holds araddr from the assertion of arvalid until the transfer, so that register equals the port at the transfer, one cycle later, and the read decode and the read multiplexer start from it with a full cycle.
 arready is still decided from the port address, so no core-domain offset gets a ready while the core is in reset (design review, finding G3), and the read latency is that of 1.0.
-The write channel is left as it is, since its decode has 97 ps of slack at SS.
+The write channel is left as it is, since its decode has 104.6 ps of slack at SS.
 
 In each lane, Q and the new posterior are formed for both stored minima and both signs of the message, and the position compare and the sign pick one of the four saturated sums at the end, so the compare with the controller's edge index runs beside the adders instead of ahead of them.
 In the egress, every register and clock-gate enable that hd_ready reaches is formed for a free and for a held port register, and port_free, one gate after hd_ready, selects between them.
 
 The other candidates of the review were left out, because the paths did not ask for them.
-After layout the governor's lookup has 32.1 ps of slack at SS, so its threshold comparison keeps its one cycle and the lookup keeps its schedule.
-The LLR inputs are not registered on entry, since their paths into the reverse shifter and the controller hold 34 to 38 ps after the tree.
+After layout the governor's lookup has 32.1 ps of slack at SS on the flow's extraction, so its threshold comparison keeps its one cycle and the lookup keeps its schedule.
+The LLR inputs are not registered on entry, since their paths into the reverse shifter and the controller hold at least 32.1 ps at sign-off (llr_last to a posterior write enable).
 No stage was added inside a layer, so no change of the architecture needed a review of its own.
-The two fixed latencies hold: the stop decision steers the next posterior read address in the cycle after the last flag update (108.3 ps of slack after layout), and the chain takes exactly two cycles.
+The two fixed latencies hold: the stop decision steers the next posterior read address in the cycle after the last flag update (108.3 ps of slack on the flow's extraction), and the chain takes exactly two cycles.
 
 Macro placement, the grid and the clock tree are those of 1.0.
-No path of the grade's worst sixteen ends at or starts from a memory, and the posterior read enables keep 108.3 ps, so the macros stay where 1.0 put them.
+The worst paths at sign-off end in the lanes, the egress, the controller and the AXI write decode, none at a memory, so the macros stay where 1.0 put them.
 The grid keeps its M7 pitch of 5.4 um, because the grade's static drop of 1.53% on VDD stays under the 2% limit with the top's feeds of 1.0.
 The registers behind llr_ready and the hard-decision outputs need a clock insertion of at most about 260 ps at SS (finding G1), since an output path is that insertion, the clock-to-output delay and the pin drive.
-The 1.0 tree reaches them on leaves at the mean arrival (221.6 ps), and the latest of them, u_io.llr_ready, at 235.4 ps, so they need no branch of their own, and ``make grade-check-output-clock`` fails the layout if any of them is clocked later than 260 ps.
+The 1.0 tree reaches them on leaves near the mean register arrival of 229.7 ps (222.4 to 235.4 ps, the latest at u_io.llr_ready), so they need no branch of their own, and ``make grade-check-output-clock`` fails the layout if any of them is clocked later than 260 ps.
 Synthesis and repair choose the threshold of each cell by its path, and 8.2% of the cells are SLVT against the limit of 28%.

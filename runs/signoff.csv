@@ -18,6 +18,25 @@ sdfec,setup_slack_ns,0.042466
 sdfec,synth_cells,37994
 sdfec,timed_endpoints,37884
 sdfec,wire_length_um,498306
+sdfec_1200,bench_chain_cycles,2
+sdfec_1200,bench_codeword_cycles,517
+sdfec_1200,bench_iteration_cycles,151
+sdfec_1200,bench_swap_cycles,20
+sdfec_1200,bench_workload_from_ns,169
+sdfec_1200,bench_workload_to_ns,11498
+sdfec_1200,cell_area_um2,7088.58
+sdfec_1200,core_area_um2,20431.6
+sdfec_1200,die_area_um2,21347.9
+sdfec_1200,excepted_endpoints,8
+sdfec_1200,exceptions,4
+sdfec_1200,hold_slack_ns,0.010567
+sdfec_1200,max_delays_ns,0.5
+sdfec_1200,period_ns,0.833
+sdfec_1200,power_mw,126.963
+sdfec_1200,setup_slack_ns,0.02675
+sdfec_1200,synth_cells,37904
+sdfec_1200,timed_endpoints,38060
+sdfec_1200,wire_length_um,505480
 sdfec_eco,bench_chain_cycles,2
 sdfec_eco,bench_codeword_cycles,517
 sdfec_eco,bench_iteration_cycles,151
