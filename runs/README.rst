@@ -8,24 +8,31 @@ The records of runs that decided something are in this folder.
 
 .. table:: Runs
 
-   === ======= ========= ======== ======== ======== ======== ======= ====== ======= ==============================
-   Run Commit  Stage     WNS func TNS func WNS hold Overflow DRC     Cells  Die um2 Record
-   === ======= ========= ======== ======== ======== ======== ======= ====== ======= ==============================
-   1   6dec5ee placement -7.3 ps  -7.3 ps  -40.5 ps 0        not run 42,319 21,288  ``01_trial_netlist.rst``
-   2   0e19781 placement +28.4 ps 0        -48.9 ps 0        not run 42,528 21,348  ``02_counters_and_lookup.rst``
-   3   d30a322 sign-off  +74.0 ps 0        +7.1 ps  0        0       49,792 21,348  ``03_first_routed.rst``
-   4   5135d6c sign-off  +86.6 ps 0        +12.3 ps 0        0       48,460 21,348  ``04_grid_and_signoff.rst``
-   5   9de8e7c sign-off  +42.5 ps 0        +11.9 ps 0        0       46,748 21,348  ``06_hold_buffers.rst``
-   6   429a9a1 ECO       +43.1 ps 0        +12.5 ps 0        0       47,011 21,348  ``11_eco_last_status.rst``
-   === ======= ========= ======== ======== ======== ======== ======= ====== ======= ==============================
+   === ======= ========= ======== ========= ======== ======== ======= ====== ======= ==============================
+   Run Commit  Stage     WNS func TNS func  WNS hold Overflow DRC     Cells  Die um2 Record
+   === ======= ========= ======== ========= ======== ======== ======= ====== ======= ==============================
+   1   6dec5ee placement -7.3 ps  -7.3 ps   -40.5 ps 0        not run 42,319 21,288  ``01_trial_netlist.rst``
+   2   0e19781 placement +28.4 ps 0         -48.9 ps 0        not run 42,528 21,348  ``02_counters_and_lookup.rst``
+   3   d30a322 sign-off  +74.0 ps 0         +7.1 ps  0        0       49,792 21,348  ``03_first_routed.rst``
+   4   5135d6c sign-off  +86.6 ps 0         +12.3 ps 0        0       48,460 21,348  ``04_grid_and_signoff.rst``
+   5   9de8e7c sign-off  +42.5 ps 0         +11.9 ps 0        0       46,748 21,348  ``06_hold_buffers.rst``
+   6   429a9a1 ECO       +43.1 ps 0         +12.5 ps 0        0       47,011 21,348  ``11_eco_last_status.rst``
+   7   3dea72a placement -41.0 ps -625.7 ps -49.2 ps 0        not run 42,716 21,348  ``13_grade_trial.rst``
+   8   3dea72a placement -17.7 ps -98.5 ps  -48.4 ps 0        not run 42,361 21,348  ``13_grade_trial.rst``
+   9   3dea72a sign-off  +11.7 ps 0         +4.0 ps  0        not run 47,090 21,348  ``14_grade_layout.rst``
+   10  e6911c6 sign-off  +26.8 ps 0         +10.6 ps 0        0       46,245 21,348  ``14_grade_layout.rst``
+   === ======= ========= ======== ========= ======== ======== ======= ====== ======= ==============================
 
 Cells are placed standard cells without taps, fill or macros.
 Runs 3 to 6 are timed by the sign-off at SS for setup and at FF for hold, with extracted parasitics, and their DRC count is the sign-off's.
 Run 6 is release 1.1, the ECO of ``make eco`` on the routed database of run 5's design, signed off by ``signoff run signoff/sdfec_eco.toml --record``.
-The figures of the last whole sign-off of each configuration are in ``signoff.csv``, written by ``signoff run --record``, under the names sdfec (1.0) and sdfec_eco (1.1).
+Runs 7 to 10 are the 1.2 GHz grade (release 2.0), timed at clk 0.833 ns with ``grade/constraints/sdfec_func.sdc``.
+Runs 7 and 8 are the trial of the 1.1 RTL with an empty grade patch in the grade's flow folder of 3dea72a, run 7 with the 1.0 synthesis script and run 8 with ``tools/grade/synth.tcl``.
+Run 9 was timed by a partial sign-off run, which failed the electrical check on seven pins, and run 10 is release 2.0, signed off by ``signoff run signoff/sdfec_1200.toml --record``.
+The figures of the last whole sign-off of each configuration are in ``signoff.csv``, written by ``signoff run --record``, under the names sdfec (1.0), sdfec_eco (1.1) and sdfec_1200 (2.0).
 
 The other records are not runs of the flow.
 ``05_mutant_draws.rst`` records the mutant draws with seeds 1 to 3, ``07_timing_paths.rst`` the worst paths of run 5, ``08_handoff_views.rst`` the hand-off views and the two abutted copies, ``09_drc_draws.rst`` the DRC deck over further windows of run 5, and ``12_drc_windows_1_1.rst`` the DRC deck over the windows of run 6.
 Run 5 was timed, checked and recorded by ``signoff run signoff/sdfec.toml -D flow=build/flow3 -j 6 --record`` on a build of the committed flow, which gave SIGNOFF PASS with 29 checks passed.
-``img/routed_eco.png`` is the routed layout of run 6 from ``flow/picture.tcl``, and ``img/eco_patch.png`` shows its patch cells alone, written by ``eco/picture.tcl`` (``PICTURE_DEF=build/eco/final/sdfec.def``, ``PICTURE_PNG``, ``PICTURE_RESOLUTION=0.25``, with OpenROAD offscreen).
+``img/routed_grade.png`` is the routed layout of run 10, and ``img/routed_eco.png`` the routed layout of run 6 from ``flow/picture.tcl``, and ``img/eco_patch.png`` shows its patch cells alone, written by ``eco/picture.tcl`` (``PICTURE_DEF=build/eco/final/sdfec.def``, ``PICTURE_PNG``, ``PICTURE_RESOLUTION=0.25``, with OpenROAD offscreen).
 The other pictures in ``img/`` are written by ``flow/picture.tcl`` (``make final`` writes ``reports/routed.png``), and ``doc/layout.png`` is the placed layout of run 5 from the same script at 0.25 um a pixel, halved.
