@@ -111,9 +111,9 @@ GRADE_OUTPUT_DB = $(GRADE_FLOW)/final/sdfec.odb
 
 grade-check-output-clock: grade-root
 	@mkdir -p $(GRADE_CHECK_BUILD)
-	cd $(GRADE_ROOT) && env OUTPUT_DB=$(GRADE_OUTPUT_DB) OUTPUT_SPEF=$(basename $(GRADE_OUTPUT_DB)).spef \
-	  OUTPUT_LIMIT_PS=$(GRADE_OUTPUT_CLOCK_PS) $(LAYOUT) scripts/output_clock.tcl > $(GRADE_CHECK_BUILD)/output_clock.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL) output clock' $(GRADE_CHECK_BUILD)/output_clock.log \
+	status=0; cd $(GRADE_ROOT) && env OUTPUT_DB=$(GRADE_OUTPUT_DB) OUTPUT_SPEF=$(basename $(GRADE_OUTPUT_DB)).spef \
+	  OUTPUT_LIMIT_PS=$(GRADE_OUTPUT_CLOCK_PS) $(LAYOUT) scripts/output_clock.tcl > $(GRADE_CHECK_BUILD)/output_clock.log 2>&1 \
+	  || status=$$?; grep -E '^(PASS|FAIL) output clock' $(GRADE_CHECK_BUILD)/output_clock.log \
 	  || { tail -n 20 $(GRADE_CHECK_BUILD)/output_clock.log; echo "FAIL output clock: cannot run"; exit 1; }; exit $$status
 
 grade-checks: grade-check-output-clock

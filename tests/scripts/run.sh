@@ -93,7 +93,7 @@ for case in "${cases[@]}"; do
         && expect_failure liberty '^FAIL Liberty match: .*\(setup chain_w_valid' \
           "${make[@]}" check-liberty FLOW_BUILD=$flow LIBERTY_CORNERS=SS LIBERTY_VIEWS=$bad/liberty ;;
     output_clock)
-      expect_failure output_clock '^FAIL output clock: .* at most 200 ps' \
+      expect_failure output_clock '^FAIL output clock: .*\(at most 200 ps\)' \
         "${make[@]}" grade-check-output-clock GRADE_OUTPUT_CLOCK_PS=200 ;;
     *)
       echo "FAIL $case: no such case"
