@@ -109,6 +109,21 @@ The project's own checks passed on the layout of run 10 (``make grade-checks``):
 The views that ``make grade-views`` wrote from run 10 are committed in ``views/2.0/``, and their abstract and pin order equal those of 1.0 byte for byte.
 ``img/routed_grade.png`` is the routed layout of run 10 (``flow/picture.tcl``), with the memories in the spine and the far ends of the wings free as in 1.0.
 
+Release run
+-----------
+
+``make signoff`` ran from a clean clone of commit e0971b1 with an empty build folder, outside any other folder of the project, and took 75 min 12 s.
+It rebuilt 1.0 to GDS, applied the ECO of 1.1, laid out the grade and wrote the views of all three releases, then gave SIGNOFF PASS on ``signoff/sdfec.toml`` (29 checks passed), ``signoff/sdfec_eco.toml`` (30) and ``signoff/sdfec_1200.toml`` (30, with the run record 21 of 21 and the goals 11 of 11), and every own check passed on the three layouts, with ``make equiv-eco``.
+The grade's final DEF is byte-equal to that of run 10, the committed views of all three releases equal the rebuilt ones, and the checkout stayed clean.
+The lock check is not applicable in a clean clone, which has no locked limits beside it, and passes in the project's own folder (3 of 3 in run 10).
+
+.. code-block:: text
+
+   SIGNOFF PASS sdfec: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS sdfec_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS sdfec_1200: 30 passed; not applicable: lock, antenna, levels, faults
+
 Not checked
 -----------
 
