@@ -115,6 +115,7 @@ Release run
 ``make signoff`` ran from a clean clone of commit e0971b1 with an empty build folder, outside any other folder of the project, and took 75 min 12 s.
 It rebuilt 1.0 to GDS, applied the ECO of 1.1, laid out the grade and wrote the views of all three releases, then gave SIGNOFF PASS on ``signoff/sdfec.toml`` (29 checks passed), ``signoff/sdfec_eco.toml`` (30) and ``signoff/sdfec_1200.toml`` (30, with the run record 21 of 21 and the goals 11 of 11), and every own check passed on the three layouts, with ``make equiv-eco``.
 The grade's final DEF is byte-equal to that of run 10, the committed views of all three releases equal the rebuilt ones, and the checkout stayed clean.
+``signoff run signoff/sdfec_1200.toml --release -j 6 --out build/signoff-release-2.0`` on the same build then gave SIGNOFF PASS with 30 checks passed and nothing open, in 27 min 22 s.
 The lock check is not applicable in a clean clone, which has no locked limits beside it, and passes in the project's own folder (3 of 3 in run 10).
 
 .. code-block:: text
