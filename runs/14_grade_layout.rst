@@ -128,6 +128,6 @@ The lock check is not applicable in a clean clone, which has no locked limits be
 Not checked
 -----------
 
-The DRC deck ran on the 47 windows of the default draw only, and the grade has no further draws.
+The DRC deck ran on the 47 windows of the default draw in this run, and eight further draws brought the grade to 170 of the 231 windows (``15_drc_windows_2_0.rst``).
 The sign-off's equivalence of the RTL and the final netlist rests on 20,000 random cycles for 6 of 28,260 compare points (u_governor.group_count), as for 1.0.
 The memories' timing and power are estimates from their typical views.
