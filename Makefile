@@ -7,6 +7,7 @@ include flow/handoff.mk
 include scripts/pair.mk
 include scripts/liberty.mk
 include grade/grade.mk
+include spare/spare.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 
@@ -24,7 +25,7 @@ reports: $(REPORT_FILES) $(FLOW_BUILD)/reports/congestion.png $(FLOW_BUILD)/repo
 flow-ci: $(FLOW_BUILD)/synth/cells.txt $(FLOW_BUILD)/place/cells.txt $(FLOW_BUILD)/checks/func.txt $(FLOW_BUILD)/checks/shift.txt $(FLOW_BUILD)/checks/floorplan.txt
 
 # equivalence of the synthesized and the placed netlist to the RTL
-.PHONY: equiv ci ci-function ci-eco ci-early ci-grade ci-grade-early ci-model ci-units ci-units-eco ci-units-grade
+.PHONY: equiv ci ci-function ci-eco ci-early ci-grade ci-grade-early ci-spare-early ci-model ci-units ci-units-eco ci-units-grade
 
 equiv: equiv-synth equiv-placed
 
@@ -42,9 +43,11 @@ define ci_signoff
 	  || { echo "$(2): no clean SIGNOFF PARTIAL"; exit 1; }
 endef
 
-# releases 1.0 and 1.1 keep their benches, and the grade has the bench, mutants, coverage, the
-# flow through placement with its checks, the early sign-off and equivalence of its placed netlist
-ci: ci-function ci-eco ci-grade grade-flow-ci grade-checks-placed ci-grade-early equiv-grade-placed ci-model ci-units \
+# releases 1.0 and 1.1 keep their benches, and the grade has the bench, mutants and coverage. The
+# flow through placement with its checks, the early sign-off and equivalence of the placed netlist
+# run on release 2.1, which is the grade's flow with the spare step added, so that they take in
+# the spare step and its checks as well
+ci: ci-function ci-eco ci-grade spare-flow-ci spare-checks-placed ci-spare-early equiv-spare-placed ci-model ci-units \
   ci-units-eco ci-units-grade
 
 ci-function:
@@ -63,6 +66,9 @@ ci-grade: grade-source
 
 ci-grade-early: grade-place
 	$(call ci_signoff,--early $(GRADE_BUILD)/place/sdfec.def,ci-grade-early,signoff/sdfec_1200.toml)
+
+ci-spare-early: spare-place
+	$(call ci_signoff,--early $(SPARE_BUILD)/place/sdfec.def,ci-spare-early,signoff/sdfec_1200_spare.toml)
 
 ci-model:
 	$(PYTHON) -m model.selftest
@@ -93,15 +99,17 @@ gds: $(FLOW_BUILD)/final/sdfec.gds
 
 handoff: $(HANDOFF_BUILT) $(HANDOFF_VIEWS)
 
-# the sign-off verdicts of 1.0, 1.1 and the 1.2 GHz grade, then the project's own checks of what
-# they do not measure
-signoff: final gds handoff eco eco-views grade grade-views
+# the sign-off verdicts of 1.0, 1.1, the 1.2 GHz grade and its spare-cell release 2.1, then the
+# project's own checks of what they do not measure
+signoff: final gds handoff eco eco-views grade grade-views spare spare-views
 	failed=0; \
 	signoff run signoff/sdfec.toml || failed=1; \
 	signoff run signoff/sdfec_eco.toml || failed=1; \
 	signoff run signoff/sdfec_1200.toml || failed=1; \
+	signoff run signoff/sdfec_1200_spare.toml || failed=1; \
 	$(MAKE) checks || failed=1; \
 	$(MAKE) eco-checks || failed=1; \
 	$(MAKE) equiv-eco || failed=1; \
 	$(MAKE) grade-checks || failed=1; \
+	$(MAKE) spare-checks || failed=1; \
 	exit $$failed

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import re
 import sys
 
@@ -48,6 +49,197 @@ def read_chains(path):
     return chains
 
 
+# contents of a spare cluster by cell, without the threshold voltage
+SPARE_CLUSTER = {"INVx2": 2, "NAND2x1": 2, "NOR2x1": 2, "AOI22x1": 1, "OAI22x1": 1, "XOR2x1": 1, "BUFx2": 1,
+                 "SDFHx1": 1, "TIELOx1": 1}
+SPARE_MASTER = re.compile(r"^(\w+?)_ASAP7_75t_(SL|R|L)$")
+CLOCK_PORTS = ("clk", "axi_clk")
+
+
+def read_spares(path):
+    """The spare step's list: cluster, instance, master, x and y in um, orientation, clock."""
+    spares = {}
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 7:
+                raise layout.LayoutError("%s:%d: unreadable line" % (path, number))
+            cluster, name, master, x, y, orient, clock = words
+            spares[name] = {"cluster": cluster, "master": master, "x": float(x), "y": float(y), "orient": orient,
+                            "clock": clock}
+    if not spares:
+        raise layout.LayoutError("%s lists no spare cell" % path)
+    return spares
+
+
+def check_spares(checks, arguments, design, masters, chains, pin_net, drivers, scan_flops):
+    spares = read_spares(arguments.spares)
+    prefix = arguments.spare_prefix
+
+    # the final database holds exactly the spares that the step placed, in their places
+    present = {name: component for name, component in design.components.items() if name.startswith(prefix)}
+    missing = sorted(set(spares) - set(present))
+    added = sorted(set(present) - set(spares))
+    changed = []
+    for name, spare in sorted(spares.items()):
+        component = present.get(name)
+        if component is None:
+            continue
+        orient = layout.DEF_ORIENT.get(component.orient, component.orient)
+        if (component.master != spare["master"] or abs(component.x - spare["x"]) > 1e-3 or
+                abs(component.y - spare["y"]) > 1e-3 or orient != spare["orient"] or component.status != "FIXED"):
+            changed.append(name)
+    checks.item("spare cells", not missing and not added and not changed,
+                "%d listed, %d in the layout, %d removed %s, %d added %s, %d resized, moved or not held %s"
+                % (len(spares), len(present), len(missing), missing[:3], len(added), added[:3], len(changed), changed[:3]))
+
+    # clusters: count and contents, SLVT among the lanes and RVT elsewhere
+    clusters = {}
+    for name, spare in spares.items():
+        clusters.setdefault(spare["cluster"], []).append(name)
+    wrong = []
+    for cluster, names in sorted(clusters.items()):
+        contents = {}
+        flavours = set()
+        for name in names:
+            match = SPARE_MASTER.match(spare_master(present, spares, name))
+            if not match:
+                wrong.append("%s %s" % (cluster, name))
+                continue
+            contents[match.group(1)] = contents.get(match.group(1), 0) + 1
+            flavours.add(match.group(2))
+        wanted = {"SL"} if cluster.startswith("lane") else {"R"}
+        if contents != SPARE_CLUSTER or flavours != wanted:
+            wrong.append(cluster)
+    lanes = sorted(cluster for cluster in clusters if re.fullmatch(r"lane\d\d", cluster))
+    channels = [cluster for cluster in clusters if cluster.startswith("channel")]
+    grid = [cluster for cluster in clusters if cluster.startswith("grid")]
+    counted = lanes == ["lane%02d" % lane for lane in range(64)] and len(channels) == arguments.spare_channels and \
+        len(lanes) + len(channels) + len(grid) == len(clusters)
+    cells = sum(len(names) for names in clusters.values())
+    area = sum(masters[spares[name]["master"]].width * masters[spares[name]["master"]].height for name in spares)
+    checks.item("spare clusters", counted and not wrong,
+                "%d clusters (%d lanes, %d channels, %d grid), %d cells, %.1f um2, each of %d cells, SLVT among the lanes %s"
+                % (len(clusters), len(lanes), len(channels), len(grid), cells, area, sum(SPARE_CLUSTER.values()), wrong[:3]))
+
+    # inputs tied low by the cluster's own tie cell, gate outputs unloaded
+    loose = []
+    loaded = []
+    for cluster, names in sorted(clusters.items()):
+        ties = [name for name in names if spares[name]["master"].startswith("TIELO")]
+        tie_net = pin_net.get((ties[0], "L")) if len(ties) == 1 else None
+        tie_loads = set()
+        for name in names:
+            component = present.get(name)
+            if component is None:
+                continue
+            master = masters[component.master]
+            is_flop = component.master.startswith("SDFH")
+            for pin in master.signal_pins():
+                net = pin_net.get((name, pin.name))
+                if pin.direction == "INPUT" and (not is_flop or pin.name == "D"):
+                    if tie_net is None or net != tie_net:
+                        loose.append("%s/%s" % (name, pin.name))
+                    else:
+                        tie_loads.add((name, pin.name))
+                elif pin.direction == "OUTPUT" and not is_flop and pin.name != "L":
+                    others = [connection for connection in design.nets.get(net, []) if connection != (name, pin.name)]
+                    if net is not None and others:
+                        loaded.append("%s/%s" % (name, pin.name))
+        if tie_net is not None:
+            strangers = [connection for connection in design.nets[tie_net]
+                         if connection not in tie_loads and connection != (ties[0], "L")]
+            if strangers:
+                loose.append("%s: %s" % (tie_net, strangers[:2]))
+    checks.item("spare inputs", not loose, "gate inputs and flop D on their cluster's tie cell alone %s" % loose[:3])
+    checks.item("spare outputs", not loaded, "gate outputs drive nothing %s" % loaded[:3])
+
+    # spare flops on the clock tree of their cluster's clock, and in a chain
+    chained = {flop for chain in chains for flop in chain["flops"]}
+    flops = [name for name in spares if spares[name]["master"].startswith("SDFH")]
+
+    def clock_source(net):
+        for _ in range(64):
+            for instance, pin in design.nets.get(net, []):
+                if instance == "PIN":
+                    return pin
+            driver = drivers.get(net)
+            if driver is None or not design.components[driver].master.startswith(("BUF", "INV")):
+                return None
+            net = pin_net.get((driver, "A"))
+        return None
+
+    unclocked = [name for name in flops if name in present and
+                 (clock_source(pin_net.get((name, "CLK"))) != spares[name]["clock"] or spares[name]["clock"] not in CLOCK_PORTS)]
+    unchained = [name for name in flops if name not in chained or name not in scan_flops]
+    checks.item("spare flops", flops and not unclocked and not unchained,
+                "%d flops, %d on axi_clk; %d not on their clock's tree %s, %d not stitched %s"
+                % (len(flops), sum(1 for name in flops if spares[name]["clock"] == "axi_clk"), len(unclocked),
+                   unclocked[:3], len(unchained), unchained[:3]))
+
+    # reach: every functional register near a cluster, and a cluster at the centre of each lane
+    centres = {}
+    for cluster, names in clusters.items():
+        boxes = [layout.placed_box(present[name], masters[present[name].master]) for name in names if name in present]
+        if boxes:
+            centres[cluster] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+
+    def centre(component):
+        box = layout.placed_box(component, masters[component.master])
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    def nearest(point):
+        return min((math.hypot(point[0] - place[0], point[1] - place[1]), cluster) for cluster, place in centres.items())
+
+    registers = [component for name, component in design.components.items()
+                 if component.master.startswith("SDFH") and not name.startswith(prefix)]
+    distances = sorted((nearest(centre(component))[0], component.name) for component in registers)
+    beyond = [name for distance, name in distances if distance > arguments.spare_reach]
+    checks.item("spare reach", registers and not beyond,
+                "%d functional registers, the farthest %.1f um from a cluster (%s), %d beyond %.1f um %s"
+                % (len(registers), distances[-1][0], distances[-1][1], len(beyond), arguments.spare_reach, beyond[:3]))
+
+    members = {}
+    for component in design.find(name="gen_lane[[]*"):
+        lane = int(re.match(r"gen_lane\[(\d+)\]", component.name).group(1))
+        members.setdefault(lane, []).append(centre(component))
+    far = []
+    worst = 0.0
+    for lane, points in sorted(members.items()):
+        medoid = min(points, key=lambda point: sum(math.hypot(point[0] - other[0], point[1] - other[1]) for other in points))
+        distance, cluster = nearest(medoid)
+        worst = max(worst, distance)
+        if distance > arguments.spare_lane_reach:
+            far.append(lane)
+    checks.item("spare lanes", len(members) == 64 and not far,
+                "a cluster within %.1f um of the centre (medoid) of each of %d lanes' registers and clock gates, "
+                "the farthest %.1f um %s" % (arguments.spare_lane_reach, len(members), worst, far[:4]))
+
+
+def net_maps(design, masters):
+    """The net on each pin, and the instance that drives each net."""
+    pin_net = {}
+    for net, connections in design.nets.items():
+        for connection in connections:
+            pin_net[connection] = net
+    drivers = {}
+    for net, connections in design.nets.items():
+        for instance, pin in connections:
+            if instance != "PIN" and instance in design.components:
+                master = masters[design.components[instance].master]
+                if pin in master.pins and master.pins[pin].direction == "OUTPUT":
+                    drivers[net] = instance
+    return pin_net, drivers
+
+
+def spare_master(present, spares, name):
+    component = present.get(name)
+    return component.master if component is not None else spares[name]["master"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -63,6 +255,14 @@ def main():
     parser.add_argument("--clock-layers", required=True)
     parser.add_argument("--top-layer", required=True)
     parser.add_argument("--placed-limit", type=float, default=0.70)
+    # spare cells (release 2.1): the list that the spare step wrote, and the reach targets in um
+    parser.add_argument("--spares")
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--spare-reach", type=float, default=11.0)
+    parser.add_argument("--spare-lane-reach", type=float, default=11.0)
+    parser.add_argument("--spare-channels", type=int, default=6)
+    parser.add_argument("--spares-only", action="store_true",
+                        help="the spare items alone, for a routed layout that the placement items do not fit")
     arguments = parser.parse_args()
 
     checks = Checks()
@@ -75,6 +275,16 @@ def main():
     unknown = sorted({component.master for component in design.components.values() if component.master not in masters})
     if unknown:
         raise layout.LayoutError("masters without LEF: %s" % ", ".join(unknown[:5]))
+
+    if arguments.spares_only:
+        if not arguments.spares:
+            raise layout.LayoutError("--spares-only needs --spares")
+        chains = read_chains(arguments.chains)
+        pin_net, drivers = net_maps(design, masters)
+        scan_flops = {component.name for component in design.components.values() if component.master.startswith("SDFH")}
+        check_spares(checks, arguments, design, masters, chains, pin_net, drivers, scan_flops)
+        print("%s: %d failed" % ("FAIL" if checks.failed else "PASS", checks.failed))
+        return 1 if checks.failed else 0
 
     # outline
     width, height = die_right - die_left, die_top - die_bottom
@@ -228,17 +438,7 @@ def main():
     checks.item("chain cover", set(listed) == scan_flops and len(listed) == len(scan_flops),
                 "%d scan flops, %d in chains" % (len(scan_flops), len(listed)))
 
-    pin_net = {}
-    for net, connections in design.nets.items():
-        for connection in connections:
-            pin_net[connection] = net
-    drivers = {}
-    for net, connections in design.nets.items():
-        for instance, pin in connections:
-            if instance != "PIN" and instance in design.components:
-                master = masters[design.components[instance].master]
-                if pin in master.pins and master.pins[pin].direction == "OUTPUT":
-                    drivers[net] = instance
+    pin_net, drivers = net_maps(design, masters)
 
     def origin(net):
         """The net behind any buffers that repair put in front of this one."""
@@ -283,6 +483,9 @@ def main():
     checks.item("grid layers", grid_layers and max(grid_layers) <= top_layer and supply_pins and
                 all(layer_number(port.layer) == top_layer for port in supply_pins),
                 "grid on M%s, supply pins on %s" % (", M".join(map(str, grid_layers)), sorted({port.layer for port in supply_pins})))
+
+    if arguments.spares:
+        check_spares(checks, arguments, design, masters, chains, pin_net, drivers, scan_flops)
 
     print("%s: %d failed" % ("FAIL" if checks.failed else "PASS", checks.failed))
     return 1 if checks.failed else 0

@@ -137,10 +137,21 @@ def moved_arc(source, target, pin, delay):
         stream.write("\n".join(lines))
 
 
+def resized_spare(source, target):
+    """One spare NAND2x1 of the first lane cluster swapped for a NAND2x2, as a repair might have done."""
+    with open(source) as stream:
+        text = stream.read()
+    text, count = re.subn(r"(- spare_lane00_\d+ )NAND2x1_ASAP7_75t_SL ", r"\1NAND2x2_ASAP7_75t_SL ", text, count=1)
+    if count != 1:
+        sys.exit("bad_inputs: no spare NAND2x1 in lane cluster 0 of %s" % source)
+    with open(target, "w") as stream:
+        stream.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["swapped-gate", "open-scan-enable", "ungated-reset", "narrow-rows", "all-slvt",
-                                           "moved-pin", "moved-arc"])
+                                           "moved-pin", "moved-arc", "resized-spare"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains")
@@ -159,6 +170,8 @@ def main():
         narrow_rows(arguments.source, arguments.target)
     elif arguments.kind == "moved-pin":
         moved_pin(arguments.source, arguments.target, arguments.pin, arguments.step)
+    elif arguments.kind == "resized-spare":
+        resized_spare(arguments.source, arguments.target)
     elif arguments.kind == "moved-arc":
         moved_arc(arguments.source, arguments.target, arguments.pin, arguments.delay)
     else:

@@ -37,7 +37,7 @@ prepare() {
 mkdir -p $bad
 flow=${FLOW_BUILD:-build/flow}
 cases=("$@")
-[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment pair liberty output_clock)
+[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment pair liberty output_clock spares)
 
 for case in "${cases[@]}"; do
   case $case in
@@ -95,6 +95,11 @@ for case in "${cases[@]}"; do
     output_clock)
       expect_failure output_clock '^FAIL output clock: .*\(at most 200 ps\)' \
         "${make[@]}" grade-check-output-clock GRADE_OUTPUT_CLOCK_PS=200 ;;
+    spares)
+      prepare spares make --no-print-directory spare-place \
+        && prepare spares python3 tests/scripts/bad_inputs.py resized-spare build/spare/place/sdfec.def $bad/resized_spare.def \
+        && expect_failure spares '^FAIL spare cells: .* 1 resized, moved or not held \[.spare_lane00_' \
+          "${make[@]}" spare-check-floorplan SPARE_CHECK_DEF=$bad/resized_spare.def ;;
     *)
       echo "FAIL $case: no such case"
       failed=$((failed + 1)) ;;
