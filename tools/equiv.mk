@@ -41,3 +41,10 @@ equiv-grade-synth: grade-place
 equiv-grade-placed: grade-netlist-placed
 	env EQUIV_FILES=$(GRADE_SOURCE)/files.f $(EQUIV) $(EQUIV_BUILD)/grade_placed $(GRADE_CHECK_BUILD)/netlist/placed.v \
 	  --remove-port scan_out --constant scan_en=0
+
+# the placed netlist of release 2.1, spare cells in, against the grade's patched RTL
+.PHONY: equiv-spare-placed
+
+equiv-spare-placed: spare-netlist-placed
+	env EQUIV_FILES=$(GRADE_SOURCE)/files.f $(EQUIV) $(EQUIV_BUILD)/spare_placed $(SPARE_CHECK_BUILD)/netlist/placed.v \
+	  --remove-port scan_out --constant scan_en=0
