@@ -99,14 +99,19 @@ gds: $(FLOW_BUILD)/final/sdfec.gds
 
 handoff: $(HANDOFF_BUILT) $(HANDOFF_VIEWS)
 
-# the sign-off verdicts of 1.0, 1.1, the 1.2 GHz grade and its spare-cell release 2.1, then the
-# project's own checks of what they do not measure
+# the sign-off verdicts of 1.0, 1.1, the 1.2 GHz grade and its spare-cell release 2.1, side by side
+# on four cores each with a log each, then the project's own checks of what they do not measure
+SIGNOFF_CONFIGURATIONS := sdfec sdfec_eco sdfec_1200 sdfec_1200_spare
+SIGNOFF_CORES := 4
+SIGNOFF_LOGS := build/signoff-logs
+
 signoff: final gds handoff eco eco-views grade grade-views spare spare-views
-	failed=0; \
-	signoff run signoff/sdfec.toml || failed=1; \
-	signoff run signoff/sdfec_eco.toml || failed=1; \
-	signoff run signoff/sdfec_1200.toml || failed=1; \
-	signoff run signoff/sdfec_1200_spare.toml || failed=1; \
+	failed=0; pids=; mkdir -p $(SIGNOFF_LOGS); \
+	for name in $(SIGNOFF_CONFIGURATIONS); do \
+	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$name.txt 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for name in $(SIGNOFF_CONFIGURATIONS); do cat $(SIGNOFF_LOGS)/$$name.txt; done; \
 	$(MAKE) checks || failed=1; \
 	$(MAKE) eco-checks || failed=1; \
 	$(MAKE) equiv-eco || failed=1; \

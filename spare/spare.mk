@@ -38,7 +38,7 @@ endif
 
 ifndef GRADE_INNER
 
-.PHONY: spare spare-root spare-place spare-units spare-route spare-views spare-list spare-flow-ci spare-checks \
+.PHONY: spare spare-root spare-picture spare-place spare-units spare-route spare-views spare-list spare-flow-ci spare-checks \
   spare-checks-placed spare-check-output-clock spare-check-floorplan spare-netlist-placed
 
 spare-root: $(SPARE_ROOT)/.made
@@ -91,6 +91,14 @@ $(SPARE_BUILD)/handoff/sdfec_spares.csv: $(SPARE_BUILD)/final/sdfec.def $(SPARE_
 	@mv $@.new $@
 
 spare-list: spare $(SPARE_BUILD)/handoff/sdfec_spares.csv
+
+# the spare clusters alone, with the macros, from the final layout
+$(SPARE_BUILD)/reports/spares.png: $(SPARE_BUILD)/final/sdfec.def spare/picture.tcl
+	@mkdir -p $(@D)
+	env PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.25 $(PICTURE) spare/picture.tcl > $(SPARE_BUILD)/reports/spares.log 2>&1 \
+	  || { tail -n 20 $(SPARE_BUILD)/reports/spares.log; exit 1; }
+
+spare-picture: $(SPARE_BUILD)/reports/spares.png
 
 # hand-off views: the grade's files and the spare list
 spare-views: spare spare-list
