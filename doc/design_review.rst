@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 Each finding below was shown with a failing case, and the plan was changed where a fix is given.
-Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, findings 17 and 18 from the LAST_STATUS change of release 1.1, findings 19 and 20 from a reading of release 1.1, and findings G1 to G3 from the review of the plan of the 1.2 GHz grade (release 2.0).
+Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, findings 17 and 18 from the LAST_STATUS change of release 1.1, findings 19 and 20 from a reading of release 1.1, findings G1 to G3 from the review of the plan of the 1.2 GHz grade (release 2.0), and findings S1 to S5 from the review of the spare-cell plan (release 2.1).
 The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), model test, own check or sign-off run that covers each finding.
 
 .. table:: Findings
@@ -107,4 +107,26 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
        decoded, so a write to a core-domain offset           and arready stay registered outputs decided    on its synthesized and routed
        completes while the core is in reset, and a           from the port address                          netlists (sign-off gatesim)
        read by arvalid alike
+   S1  The scan stitch takes every SDFH instance,   high     spare flops are stitched like every flop, with the scan shift through all 16 chains
+       so spare flops placed before it join the              D alone tied low; a fix rewires D and loads    of 562 flops on the 2.1 layout
+       chains, and kept out they would fail the              QN, and the bit stays scanned                  (make spare-checks), chain cover
+       chain cover and scan enable items on about                                                           and spare flops items of the
+       100 flops                                                                                            floorplan and scan check
+   S2  A 15 um grid gives the wings about 37        medium   one cluster at the centre of each lane's cells spare reach and spare lanes items
+       clusters for 64 lanes, so a fix held in               after the first global placement, and the grid of the floorplan and scan check
+       every lane finds too few flops                        only over the registers that no lane or        (farthest register 10.6 um, each
+                                                             channel cluster reaches                        lane centre within 5.7 um)
+   S3  At SS a NAND2xp5 takes 41 ps and a NOR2xp33  medium   x1 gates, SLVT in the lane clusters; a lane    spare clusters item (cells and
+       68 ps, so one gate added to a lane path with          fix may add one gate level                     thresholds of every cluster), SLVT
+       +31 ps fails, and a metal fix cannot resize                                                          share on the 2.1 layout (8.2%),
+       a cell or change its threshold                                                                       doc/plan.rst, section Spare cells
+   S4  The unit table of 2.0 is after routing, so   medium   the unit table is timed on 2.0's placed        the before-and-after unit table in
+       a 2.1 placement on estimates would seem to            database, rebuilt, and on 2.1's, by the same   ``runs/16_spare_layout.rst``
+       lose slack that the spares did not cost, and          script
+       a real loss would hide in that offset
+   S5  The free rows between neighbouring posterior low      one cluster at mid-height in each channel      spare reach item (every register
+       macros are 3.25 um wide, so no 15 um grid             between neighbouring posterior macros where    within 11 um), spare clusters item
+       point falls there, and a read-data register           rows are free                                  (6 channel clusters)
+       at mid-height lies about 17 um from a
+       cluster
    === ============================================ ======== ============================================== ==================================

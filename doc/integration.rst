@@ -136,6 +136,25 @@ Of that, 95.2 mW is the memories' (Liberty and the assumed 3 mW and 5 mW), and t
 With the top's M8 straps of the Power section below, the grade's static drop is 1.52% on VDD and 1.21% on VSS, against 1.35% and 1.08% for 1.0.
 A top whose mesh was sized for release 1.0 therefore sees about a seventh more current from each copy of the grade, and must check its own share of the drop limit again for a row of the grade.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with spare cells in its base layers, and it is the base of the grade for a later fix in the metal and via layers alone.
+Its abstract and pin order (``views/2.1/``) equal those of 2.0 byte for byte, so it drops into the slot of 2.0 or 1.0 in the row, and its Liberty views are written at the grade's clocks as 2.0's are.
+``views/2.1/sdfec_spares.csv`` is the spare list, written from the final layout by ``spare/spare_list.py``: for each spare cell its cluster, instance, cell, lower-left corner in um, orientation, and for each spare flop its clock port and its scan chain and place in that chain (0 next to scan_in).
+
+A cluster has two inverters, two NAND2, two NOR2, an AOI22, an OAI22, an XOR2 and a buffer, all x1 or x2, a scan flop SDFHx1 and a TIELOx1; the lane clusters (``lane00`` to ``lane63``) are SLVT and the others RVT.
+All gate inputs and the flop's D are on the cluster's tie net ``spare_CLUSTER_tie``, and the gate outputs are unconnected.
+A metal fix picks the cluster nearest the logic that it changes, from the list; every functional register lies within 11 um of one.
+For each gate that it uses it cuts that gate's inputs off the tie net and wires them to their signals, and wires the output to its loads; the inputs of a gate that it does not use stay on the tie net.
+A fix that needs a register bit wires the spare flop's D to its data and loads its QN.
+The flop is clocked by the clock named in the list, on the built tree, and stays in its scan chain, since QN already drives the next flop's SI: the fix adds loads to QN and leaves the chain wiring as it is, so scan keeps every bit. Hold repair put buffers between some spare flops' QN and the next SI, and those stay as they are.
+In a lane path a fix may add one gate level of a lane cluster, except on the paths into the 3 lane endpoints that have less than 30 ps of setup slack at SS (``doc/plan.rst``, section Spare cells).
+
+A metal-only fix may change the signal wiring on M2 to M7 and the vias V1 to V6 between them, where the design routes.
+It leaves the base layers as they are: the wells, active, gates, the cells' local interconnect and V0, and M1, which carries the cells' pins and the supply rails, together with the M1 and M2 rails and the grid's straps on M5 to M7.
+The fix is routed on the 2.1 database with the base layers held, and the changed block is timed, checked and signed off again before its masks are made.
+
 Resets
 ------
 

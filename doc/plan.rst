@@ -399,3 +399,72 @@ The grid keeps its M7 pitch of 5.4 um, because the grade's static drop of 1.53% 
 The registers behind llr_ready and the hard-decision outputs need a clock insertion of at most about 260 ps at SS (finding G1), since an output path is that insertion, the clock-to-output delay and the pin drive.
 The 1.0 tree reaches them on leaves near the mean register arrival of 229.7 ps (222.4 to 235.4 ps, the latest at u_io.llr_ready), so they need no branch of their own, and ``make grade-check-output-clock`` fails the layout if any of them is clocked later than 260 ps.
 Synthesis and repair choose the threshold of each cell by its path, and 8.2% of the cells are SLVT against the limit of 28%.
+
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.1 is release 2.0 with spare cells in its base layers, so that a later fix can be made in the metal and via layers alone and the grade keeps its base masks.
+Its RTL, function, clocks, constraints, budgets, outline, pins and pin order are those of 2.0, and it is signed off as ``sdfec_1200_spare`` with the locked limits of the grade.
+``make spare`` lays it out in the folder ``build/spare`` from the grade's patched sources, by the grade's flow with the grade's own files and then ``spare/flow/`` in place of the flow's files of the same name.
+``spare/flow/place_global.tcl`` is the flow's global placement with one added step, ``spare/flow/spare_cells.tcl``, between the first global placement and the timing-driven one.
+
+A fix that a metal change can carry is small: an inverted condition, a term more or less in an enable, a changed compare bound or reset value, or a bit held one cycle longer.
+A cluster is therefore chosen so that it can build a 2:1 multiplexer (AOI22 or OAI22 with an inverter), a small AND-OR term, an XOR and one register bit, with a buffer to drive a longer wire.
+
+.. table:: Cells of a cluster
+
+   ================== ===== =========== =====================================================
+   Cell               Count Width       Use
+   ================== ===== =========== =====================================================
+   INVx2              2     0.216 um    select of a multiplexer, an inverted condition
+   NAND2x1            2     0.324 um    AND and OR terms
+   NOR2x1             2     0.324 um    AND and OR terms
+   AOI22x1            1     0.540 um    2:1 multiplexer, AND-OR term
+   OAI22x1            1     0.540 um    2:1 multiplexer, OR-AND term
+   XOR2x1             1     0.648 um    an inverted bit or a compare
+   BUFx2              1     0.270 um    a longer wire
+   SDFHx1             1     1.350 um    one register bit, the design's scan flop
+   TIELOx1            1     0.162 um    the low level on every other input of the cluster
+   ================== ===== =========== =====================================================
+
+A cluster has 12 cells and 1.414 um2, in two rows: the tie cell, the flop, the XOR, the buffer and an inverter in the lower row (2.646 um), the NANDs, NORs, the AOI, the OAI and the other inverter in the upper one (2.592 um).
+The SDC sets no fanout limit, so one tie cell serves the 22 inputs of its cluster.
+Every gate input and the flop's D are on the tie net ``spare_CLUSTER_tie``, the gate outputs have no net, and the flop's SI, SE and QN are left to the scan stitch that follows (design review, finding S1), so the chains grow by one flop a cluster and the flop stays scanned.
+The flop's clock pin is on the root net of the clock of the register nearest the cluster, so that the tree builder balances it with the rest.
+
+A metal fix cannot resize a cell or change its threshold voltage, so the sizes are x1 (the flow's don't-use list bars the xp sizes), and the clusters among the lanes, where the worst paths of the grade lie, are SLVT (finding S3).
+At SS, with a 40 ps input slew and 1.4 to 2.9 fF of load, an SLVT NAND2x1 takes 22 to 30 ps to rise and an RVT one 32 to 42 ps (the kit's Liberty tables).
+On the flow's extraction of the 2.1 layout of commit 22d3f95 (``build/spare/final``), 3 endpoints in the lanes have less than 30 ps of setup slack at SS and 267 less than 55 ps.
+A fix in a lane path may therefore add one gate level of a lane cluster, except on paths into those 3 endpoints, and no more than one on the 267.
+The other clusters are RVT, the design's main threshold (73% of its cells), since their paths hold more slack: the worst outside the lanes is 24.9 ps, from llr_valid into the egress.
+
+The clusters follow the placement.
+The first global placement spreads each wing's lanes over the whole wing, and the timing-driven one draws them towards the spine, so a lane's centre moves by up to 30 um between the two.
+The step therefore takes the registers' places from a trial of the timing-driven placement, run by ``spare/flow/spare_trial.tcl`` with the flow's settings in a session of its own on a copy of the database, whose repairs are thrown away, so the flow's own timing-driven placement starts where it would without spares.
+A first draft took the places of the first placement and left 319 registers beyond 11 um of a cluster after the timing-driven placement (the farthest 22.7 um), and a trial in the same session that kept none of its repairs left 6 beyond 11 um; both are recorded in ``runs/16_spare_layout.rst``.
+From the trial's places:
+
+- one cluster goes at the centre of each lane's registers and clock gates (64, finding S2). A lane's cells lie in clumps, its old, new and staged values and their clock gates, between which the mean can fall on none of them, so the centre is the medoid, the cell with the least summed distance to the others of its lane;
+- one goes at mid-height in each channel between neighbouring posterior macros that is narrower than the grid pitch (six, finding S5). The channels keep 3.24 um of rows between the halos, which the cluster's 2.646 um fits, and no grid point falls in them;
+- the rest take points of a square lattice of 15 um over the core, the point that reaches the most registers that no cluster reaches yet first, until every register is within the reach. A lattice point is at most 10.6 um from any place in its square, so the reach is 11 um.
+
+Each cluster takes the free place nearest its point, on two rows, outside the macros, their 1.08 um halos and the taps, on the site grid, with each row's orientation.
+The step finds the rows, the macros and their halos, the lanes (``gen_lane[N].``) and the clock behind each register by query, and takes the reach, the pitch and the prefix from ``spare/spare.mk``.
+It sets the clusters' placement to FIRM before the timing-driven placement, so the placer and every later repair work round them, and sets dont_touch on the gates, the tie cell and the tie net, so no repair resizes, buffers or removes them.
+The flops stay free of dont_touch, since the tree builder does not take a dont_touch sink; they are held in place, and the floorplan and scan check fails the layout if any spare was resized, moved, added or removed between the step and the final database.
+
+On the layout of commit 22d3f95 this gives 136 clusters: 64 in the lanes, 6 in the channels and 66 on the lattice, of which 11 are on axi_clk (the governor table's registers lie between the posterior macros) and 125 on clk.
+That is 1,632 cells, 3.4% of the 48,388 placed cells, and 192.3 um2, 0.9 point of the core's 20,432 um2.
+It is more than the estimate of about 100 clusters and 1,200 cells, because the spine's logic fills the rows all round the macros and needs the lattice nearly everywhere in it (66 points against the estimate of about 30), and the lanes' clumps leave registers at the wings' edges that their own clusters do not reach.
+All 8,856 functional registers of the final layout are within 10.6 um of a cluster, the far ends of the wings hold none, and each lane's centre is within 5.7 um of a cluster.
+The 16 chains hold 562 flops each, 8,992 in all.
+8.3% of the cells are SLVT (4,009, of which 768 are the lane clusters), against 8.2% in 2.0 and the estimate of about 11%, because synthesis and repair of this layout took 530 fewer SLVT cells than 2.0 (3,241 against 3,771).
+
+The spare flops put 136 more scan enables on the scan_en tree, which the global placement stage buffers.
+The func constraints hold scan_en and test_mode at 0, so the flow's timing sees no slew on that tree after global placement, and the first layout of 2.1 (run 14 in ``runs/16_spare_layout.rst``) failed the sign-off's electrical check on one of its nets, 11 pins up to 23 ps over the 320 ps limit at SS.
+``spare/flow/route_global.tcl`` is therefore the grade's global-route stage with the case analysis of scan_en and test_mode lifted for the slew repair and put back after it, so that repair sees the tree as the sign-off does.
+It is the only other change to the grade's flow, and the grade's own layout keeps its stage as it was.
+
+The timing of 2.0 holds.
+At placement, before the clock tree, the worst path into each unit was timed on 2.0's placed database and on 2.1's by the same script (finding S4): the lanes gained 8.6 ps and the syndrome 20.1 ps, and the chain's 60.6 ps loss came from the buffers that the placement's own repair chose on its cross-block wire, which it no longer shows after the tree (``runs/16_spare_layout.rst``).
+At sign-off (run 15, commit 22d3f95) setup at SS has +28.6 ps (hd_ready into the egress fill count), hold at FF +12.1 ps, output setup +105.3 ps, and the static drop is 1.53% on VDD and 1.42% on VSS, with 127.2 mW in the workload against 127.0 mW for 2.0.

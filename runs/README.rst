@@ -21,6 +21,11 @@ The records of runs that decided something are in this folder.
    8   3dea72a placement -17.7 ps -98.5 ps  -48.4 ps 0        not run 42,361 21,348  ``13_grade_trial.rst``
    9   3dea72a sign-off  +11.7 ps 0         +4.0 ps  0        not run 47,090 21,348  ``14_grade_layout.rst``
    10  e6911c6 sign-off  +26.8 ps 0         +10.6 ps 0        0       46,245 21,348  ``14_grade_layout.rst``
+   11  draft   placement untimed  untimed   untimed  not run  not run 44,194 21,348  ``16_spare_layout.rst``
+   12  draft   placement untimed  untimed   untimed  not run  not run 44,202 21,348  ``16_spare_layout.rst``
+   13  draft   placement untimed  untimed   untimed  not run  not run 44,405 21,348  ``16_spare_layout.rst``
+   14  c8e67c9 sign-off  +24.2 ps 0         +12.2 ps 0        0       48,348 21,348  ``16_spare_layout.rst``
+   15  22d3f95 sign-off  +28.6 ps 0         +12.1 ps 0        0       48,388 21,348  ``16_spare_layout.rst``
    === ======= ========= ======== ========= ======== ======== ======= ====== ======= ==============================
 
 Cells are placed standard cells without taps, fill or macros.
@@ -29,10 +34,13 @@ Run 6 is release 1.1, the ECO of ``make eco`` on the routed database of run 5's 
 Runs 7 to 10 are the 1.2 GHz grade (release 2.0), timed at clk 0.833 ns with ``grade/constraints/sdfec_func.sdc``.
 Runs 7 and 8 are the trial of the 1.1 RTL with an empty grade patch in the grade's flow folder of 3dea72a, run 7 with the 1.0 synthesis script and run 8 with ``tools/grade/synth.tcl``.
 Run 9 was timed by a partial sign-off run, which failed the electrical check on seven pins, and run 10 is release 2.0, signed off by ``signoff run signoff/sdfec_1200.toml --record``.
-The figures of the last whole sign-off of each configuration are in ``signoff.csv``, written by ``signoff run --record``, under the names sdfec (1.0), sdfec_eco (1.1) and sdfec_1200 (2.0).
+Runs 11 to 15 are release 2.1, the grade with spare cells, timed as the grade.
+Runs 11 to 13 are placements of drafts of the spare step before commit c8e67c9, judged by the distance from each register to the nearest cluster, not timed and not routed.
+Run 14 failed the sign-off's electrical check on one net of the scan enable tree, and run 15 is release 2.1, signed off by ``signoff run signoff/sdfec_1200_spare.toml --record``; placed cells include the 1,632 spare cells.
+The figures of the last whole sign-off of each configuration are in ``signoff.csv``, written by ``signoff run --record``, under the names sdfec (1.0), sdfec_eco (1.1), sdfec_1200 (2.0) and sdfec_1200_spare (2.1).
 
 The other records are not runs of the flow.
 ``05_mutant_draws.rst`` records the mutant draws with seeds 1 to 3, ``07_timing_paths.rst`` the worst paths of run 5, ``08_handoff_views.rst`` the hand-off views and the two abutted copies, ``09_drc_draws.rst`` the DRC deck over further windows of run 5, ``12_drc_windows_1_1.rst`` the DRC deck over the windows of run 6, and ``15_drc_windows_2_0.rst`` the DRC deck over the windows of run 10.
 Run 5 was timed, checked and recorded by ``signoff run signoff/sdfec.toml -D flow=build/flow3 -j 6 --record`` on a build of the committed flow, which gave SIGNOFF PASS with 29 checks passed.
-``img/routed_grade.png`` is the routed layout of run 10, and ``img/routed_eco.png`` the routed layout of run 6 from ``flow/picture.tcl``, and ``img/eco_patch.png`` shows its patch cells alone, written by ``eco/picture.tcl`` (``PICTURE_DEF=build/eco/final/sdfec.def``, ``PICTURE_PNG``, ``PICTURE_RESOLUTION=0.25``, with OpenROAD offscreen).
+``img/routed_spare.png`` is the routed layout of run 15 and ``img/spare_clusters.png`` its spare clusters alone, written by ``spare/picture.tcl`` (``make spare-picture``). ``img/routed_grade.png`` is the routed layout of run 10, and ``img/routed_eco.png`` the routed layout of run 6 from ``flow/picture.tcl``, and ``img/eco_patch.png`` shows its patch cells alone, written by ``eco/picture.tcl`` (``PICTURE_DEF=build/eco/final/sdfec.def``, ``PICTURE_PNG``, ``PICTURE_RESOLUTION=0.25``, with OpenROAD offscreen).
 The other pictures in ``img/`` are written by ``flow/picture.tcl`` (``make final`` writes ``reports/routed.png``), and ``doc/layout.png`` is the placed layout of run 5 from the same script at 0.25 um a pixel, halved.

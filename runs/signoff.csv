@@ -37,6 +37,25 @@ sdfec_1200,setup_slack_ns,0.02675
 sdfec_1200,synth_cells,37904
 sdfec_1200,timed_endpoints,38060
 sdfec_1200,wire_length_um,505480
+sdfec_1200_spare,bench_chain_cycles,2
+sdfec_1200_spare,bench_codeword_cycles,517
+sdfec_1200_spare,bench_iteration_cycles,151
+sdfec_1200_spare,bench_swap_cycles,20
+sdfec_1200_spare,bench_workload_from_ns,169
+sdfec_1200_spare,bench_workload_to_ns,11498
+sdfec_1200_spare,cell_area_um2,7331.35
+sdfec_1200_spare,core_area_um2,20431.6
+sdfec_1200_spare,die_area_um2,21347.9
+sdfec_1200_spare,excepted_endpoints,8
+sdfec_1200_spare,exceptions,4
+sdfec_1200_spare,hold_slack_ns,0.012065
+sdfec_1200_spare,max_delays_ns,0.5
+sdfec_1200_spare,period_ns,0.833
+sdfec_1200_spare,power_mw,127.236
+sdfec_1200_spare,setup_slack_ns,0.02862
+sdfec_1200_spare,synth_cells,37904
+sdfec_1200_spare,timed_endpoints,38332
+sdfec_1200_spare,wire_length_um,513924
 sdfec_eco,bench_chain_cycles,2
 sdfec_eco,bench_codeword_cycles,517
 sdfec_eco,bench_iteration_cycles,151
