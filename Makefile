@@ -99,16 +99,22 @@ gds: $(FLOW_BUILD)/final/sdfec.gds
 
 handoff: $(HANDOFF_BUILT) $(HANDOFF_VIEWS)
 
-# the sign-off verdicts of 1.0, 1.1, the 1.2 GHz grade and its spare-cell release 2.1, side by side
-# on four cores each with a log each, then the project's own checks of what they do not measure
+# the sign-off verdicts of 1.0, 1.1, the 1.2 GHz grade and its spare-cell release 2.1, two at a
+# time with a log each, then the project's own checks of what they do not measure. A sign-off run
+# holds up to about 10 GB, and four at once ran this 47 GB machine out of memory.
 SIGNOFF_CONFIGURATIONS := sdfec sdfec_eco sdfec_1200 sdfec_1200_spare
-SIGNOFF_CORES := 4
+SIGNOFF_PARALLEL := 2
+SIGNOFF_CORES := 6
 SIGNOFF_LOGS := build/signoff-logs
 
 signoff: final gds handoff eco eco-views grade grade-views spare spare-views
-	failed=0; pids=; mkdir -p $(SIGNOFF_LOGS); \
+	failed=0; pids=; running=0; mkdir -p $(SIGNOFF_LOGS); \
 	for name in $(SIGNOFF_CONFIGURATIONS); do \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$name.txt 2>&1 & pids="$$pids $$!"; \
+	  running=$$((running + 1)); \
+	  if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then \
+	    for pid in $$pids; do wait $$pid || failed=1; done; pids=; running=0; \
+	  fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || failed=1; done; \
 	for name in $(SIGNOFF_CONFIGURATIONS); do cat $(SIGNOFF_LOGS)/$$name.txt; done; \
