@@ -456,7 +456,7 @@ The flops stay free of dont_touch, since the tree builder does not take a dont_t
 On the layout of commit 22d3f95 this gives 136 clusters: 64 in the lanes, 6 in the channels and 66 on the lattice, of which 11 are on axi_clk (the governor table's registers lie between the posterior macros) and 125 on clk.
 That is 1,632 cells, 3.4% of the 48,388 placed cells, and 192.3 um2, 0.9 point of the core's 20,432 um2.
 It is more than the estimate of about 100 clusters and 1,200 cells, because the spine's logic fills the rows all round the macros and needs the lattice nearly everywhere in it (66 points against the estimate of about 30), and the lanes' clumps leave registers at the wings' edges that their own clusters do not reach.
-All 8,856 functional registers of the final layout are within 10.6 um of a cluster, the far ends of the wings hold none, and each lane's centre is within 5.7 um of a cluster.
+All 8,856 functional registers of the final layout are within 10.6 um of a cluster, and each lane's centre is within 5.7 um of a cluster. The far ends of the wings hold only one cluster beside the chain registers at each edge and one beside the AXI registers at the west end of the north edge.
 The 16 chains hold 562 flops each, 8,992 in all.
 8.3% of the cells are SLVT (4,009, of which 768 are the lane clusters), against 8.2% in 2.0 and the estimate of about 11%, because synthesis and repair of this layout took 530 fewer SLVT cells than 2.0 (3,241 against 3,771).
 

@@ -179,6 +179,6 @@ The views that ``make spare-views`` wrote from run 15 are committed in ``views/2
 Not checked
 -----------
 
-The DRC deck ran on the 47 windows of the default draw in run 15, with no judged marker; the other 184 windows of 2.1 were not checked.
+The DRC deck ran on the 47 windows of the default draw in run 15, with no judged marker, and four further draws brought 2.1 to 137 of the 231 windows (``17_drc_windows_2_1.rst``).
 The sign-off's equivalence of the RTL and the final netlist rests on 20,000 random cycles for 7 of 28,382 compare points (u_governor.group_count).
 The memories' timing and power are estimates from their typical views.

@@ -40,7 +40,7 @@ Run 14 failed the sign-off's electrical check on one net of the scan enable tree
 The figures of the last whole sign-off of each configuration are in ``signoff.csv``, written by ``signoff run --record``, under the names sdfec (1.0), sdfec_eco (1.1), sdfec_1200 (2.0) and sdfec_1200_spare (2.1).
 
 The other records are not runs of the flow.
-``05_mutant_draws.rst`` records the mutant draws with seeds 1 to 3, ``07_timing_paths.rst`` the worst paths of run 5, ``08_handoff_views.rst`` the hand-off views and the two abutted copies, ``09_drc_draws.rst`` the DRC deck over further windows of run 5, ``12_drc_windows_1_1.rst`` the DRC deck over the windows of run 6, and ``15_drc_windows_2_0.rst`` the DRC deck over the windows of run 10.
+``05_mutant_draws.rst`` records the mutant draws with seeds 1 to 3, ``07_timing_paths.rst`` the worst paths of run 5, ``08_handoff_views.rst`` the hand-off views and the two abutted copies, ``09_drc_draws.rst`` the DRC deck over further windows of run 5, ``12_drc_windows_1_1.rst`` the DRC deck over the windows of run 6, ``15_drc_windows_2_0.rst`` the DRC deck over the windows of run 10, and ``17_drc_windows_2_1.rst`` the DRC deck over the windows of run 15.
 Run 5 was timed, checked and recorded by ``signoff run signoff/sdfec.toml -D flow=build/flow3 -j 6 --record`` on a build of the committed flow, which gave SIGNOFF PASS with 29 checks passed.
 ``img/routed_spare.png`` is the routed layout of run 15 and ``img/spare_clusters.png`` its spare clusters alone, written by ``spare/picture.tcl`` (``make spare-picture``). ``img/routed_grade.png`` is the routed layout of run 10, and ``img/routed_eco.png`` the routed layout of run 6 from ``flow/picture.tcl``, and ``img/eco_patch.png`` shows its patch cells alone, written by ``eco/picture.tcl`` (``PICTURE_DEF=build/eco/final/sdfec.def``, ``PICTURE_PNG``, ``PICTURE_RESOLUTION=0.25``, with OpenROAD offscreen).
 The other pictures in ``img/`` are written by ``flow/picture.tcl`` (``make final`` writes ``reports/routed.png``), and ``doc/layout.png`` is the placed layout of run 5 from the same script at 0.25 um a pixel, halved.
