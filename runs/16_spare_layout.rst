@@ -176,6 +176,27 @@ The sign-off puts the mean clk arrival at the port registers at 221.6 ps at SS a
 The views that ``make spare-views`` wrote from run 15 are committed in ``views/2.1/``; their abstract and pin order equal those of 2.0 byte for byte.
 ``img/routed_spare.png`` is the routed layout of run 15 (``flow/picture.tcl``), and ``img/spare_clusters.png`` shows its spare clusters alone with the macros (``spare/picture.tcl``, ``make spare-picture``): the lane clusters in the wings, the lattice over the spine and round the macros, one cluster in each channel between neighbouring posterior macros, and the clusters beside the chain registers at both edges.
 
+Release run
+-----------
+
+``make signoff`` ran from a clean clone of commit a244aea with an empty build folder, outside any other folder of the project, and took 76 min 9 s.
+It rebuilt 1.0 to GDS, applied the ECO of 1.1, laid out the grade and release 2.1 and wrote the views of all four releases, then ran the four sign-off configurations two at a time on six cores each and the own checks of every layout.
+It gave SIGNOFF PASS on ``signoff/sdfec.toml`` (29 checks passed), ``signoff/sdfec_eco.toml`` (30), ``signoff/sdfec_1200.toml`` (30) and ``signoff/sdfec_1200_spare.toml`` (30), each with the run record 21 of 21, and every own check passed on the four layouts, with ``make equiv-eco``, the spare items and the output register clock of 2.0 and 2.1.
+The grade's final DEF is byte-equal to that of run 10, that of 2.1 byte-equal to that of run 15, the committed views of all four releases equal the rebuilt ones, and the checkout stayed clean.
+
+.. code-block:: text
+
+   SIGNOFF PASS sdfec: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS sdfec_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS sdfec_1200: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS sdfec_1200_spare: 30 passed; not applicable: lock, antenna, levels, faults
+   exit 0 after 4569 s
+
+An earlier release run, of commit 9b5a367, ran the four sign-off configurations at once beside two DRC draws; the machine ran out of memory and killed the runs of ``sdfec_eco`` and ``sdfec_1200_spare``, while ``sdfec`` and ``sdfec_1200`` gave SIGNOFF PASS and every own check passed on the four layouts.
+Commit a244aea runs two at a time.
+The lock check is not applicable in a clean clone, which has no locked limits beside it, and passes in the project's own folder (``signoff lock``: LOCK PASS, and 2 of 2 in run 15).
+``make ci`` passed from a clean clone of commit 9b5a367 with an empty HOME (``.ci/run``, 1068 s), with the placed flow of 2.1, its floorplan and scan check with the spare items, the early sign-off and the placed-netlist equivalence, and ``make test-checks`` passed 14 of 14 cases, the spare case among them, at commit 488f6bd.
+
 Not checked
 -----------
 
