@@ -1,3 +1,6 @@
+# no bytecode cache in the checkout: the grade's and 2.1's root stamps list every file of flow/ and scripts/
+export PYTHONDONTWRITEBYTECODE := 1
+
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk

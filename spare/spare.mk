@@ -9,7 +9,7 @@ SPARE_FLOW := $(abspath $(SPARE_BUILD))
 # the folder links to the project as the grade's does, with the grade's files and then the spare
 # step's in place of the flow's own; a later folder in a list wins
 SPARE_OVERLAYS := constraints=grade/constraints flow=grade/flow,spare/flow scripts=grade/scripts tools=tools/grade
-SPARE_OWN := $(wildcard grade/constraints/* grade/flow/* grade/scripts/* tools/grade/* spare/flow/*)
+SPARE_OWN := $(filter-out %/__pycache__,$(wildcard grade/constraints/* grade/flow/* grade/scripts/* tools/grade/* spare/flow/*))
 
 # every cell of a cluster carries the prefix; the grid pitch, the reach that decides a grid
 # cluster and the search radius for a free place are in um
@@ -44,7 +44,7 @@ ifndef GRADE_INNER
 spare-root: $(SPARE_ROOT)/.made
 
 $(SPARE_BUILD)/stamps/root: FORCE
-	@$(STAMP) $@ spare/spare.mk grade/grade.mk $(SPARE_OWN) $(foreach folder,constraints flow scripts,$(wildcard $(folder)/*)) \
+	@$(STAMP) $@ spare/spare.mk grade/grade.mk $(SPARE_OWN) $(filter-out %/__pycache__,$(foreach folder,constraints flow scripts,$(wildcard $(folder)/*))) \
 	  $(filter-out tools/grade,$(wildcard tools/*))
 
 $(SPARE_ROOT)/.made: $(SPARE_BUILD)/stamps/root $(GRADE_SOURCE)/files.f
