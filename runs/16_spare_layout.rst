@@ -197,6 +197,12 @@ Commit a244aea runs two at a time.
 The lock check is not applicable in a clean clone, which has no locked limits beside it, and passes in the project's own folder (``signoff lock``: LOCK PASS, and 2 of 2 in run 15).
 ``make ci`` passed from a clean clone of commit 9b5a367 with an empty HOME (``.ci/run``, 1068 s), with the placed flow of 2.1, its floorplan and scan check with the spare items, the early sign-off and the placed-netlist equivalence, and ``make test-checks`` passed 14 of 14 cases, the spare case among them, at commit 488f6bd.
 
+A second release run, of commit 8ac85c2 on a new machine of the same kind with the same tool versions, ran ``make signoff`` from a clean clone in an environment that lets Python write its bytecode cache.
+The first attempt, of commit 63adede, stopped after 230 s: a ``flow/__pycache__`` folder, written by the Python scripts of the earlier steps, entered the file list of the grade's root stamp, which refuses a folder.
+Commit 8ac85c2 turns the cache off for every make run and keeps cache folders out of 2.1's root stamp.
+The run then took 40 min 21 s and gave SIGNOFF PASS on the four configurations with the same check counts as above; every own check passed, the DEFs of 2.0 and 2.1 were byte-equal to those of runs 10 and 15 (sha256 c0b702a5… and b8eb9020…), and the checkout stayed clean.
+``.ci/run`` passed on a clean clone of 8ac85c2 with an empty HOME in 513 s, beside that run.
+
 Not checked
 -----------
 
