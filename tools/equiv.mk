@@ -48,3 +48,9 @@ equiv-grade-placed: grade-netlist-placed
 equiv-spare-placed: spare-netlist-placed
 	env EQUIV_FILES=$(GRADE_SOURCE)/files.f $(EQUIV) $(EQUIV_BUILD)/spare_placed $(SPARE_CHECK_BUILD)/netlist/placed.v \
 	  --remove-port scan_out --constant scan_en=0
+
+# the reference netlist of 2.2, 2.1's synthesized netlist with the edit list, against 2.2's patched RTL
+.PHONY: equiv-freeze
+
+equiv-freeze: freeze-source freeze-reference
+	env EQUIV_FILES=$(FREEZE_SOURCE)/files.f $(EQUIV) $(EQUIV_BUILD)/freeze $(FREEZE_BUILD)/synth/sdfec.v
