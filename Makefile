@@ -11,6 +11,7 @@ include scripts/pair.mk
 include scripts/liberty.mk
 include grade/grade.mk
 include spare/spare.mk
+include eco/freeze/freeze.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 

@@ -161,6 +161,7 @@ Release 2.0 relies on that rule for the read address, which it samples at the ed
    Offset      Register              Kind Domain Reset       Fields
    =========== ===================== ==== ====== =========== ===============================================
    0x000       CONTROL               RW   AXI    0x0000_0008 3:0 default cap (0 acts as 1)
+   0x004       FREEZE (2.2)          RW   AXI    0           0 statistics held while 1
    0x010-0x028 WEIGHT_THRESHOLD0-6   RW   AXI    see below   8:0 weight threshold
    0x030-0x048 ESTIMATE_THRESHOLD0-6 RW   AXI    see below   7:0 estimate threshold
    0x080       CODEWORDS             RC   core   0           31:0 status beats accepted
@@ -232,7 +233,7 @@ With the reset first sampled high at edge m, the port clear and the domain reset
    estimate held          0
    counters               0
    LAST_STATUS (1.1)      0
-   AXI registers          unchanged
+   AXI registers          unchanged, FREEZE (2.2) included
    AXI to core addresses  neither ready is asserted for a core-domain offset (0x080 to 0x08C, and 0x090 from release 1.1) while the core's port clear or domain reset is asserted
    ====================== =========================================================================
 
@@ -248,7 +249,7 @@ No access to a core-domain offset is left waiting for a response.
    AXI ready outputs      low from the port clear until the domain reset ends
    bvalid, rvalid         low from the port clear, and an access in progress gets no response
    rdata, rresp, bresp    0 from the port clear until the first response after the reset
-   AXI registers          take their reset values
+   AXI registers          take their reset values, so FREEZE (2.2) is 0 and counting resumes
    decoding               continues with the reset values of CONTROL, the thresholds and the table
    counters               unchanged
    LAST_STATUS (1.1)      unchanged
@@ -303,3 +304,86 @@ s_axi_arready still rises in the cycle after s_axi_arvalid is seen, decided from
 A master that changes s_axi_araddr while s_axi_arvalid waits for s_axi_arready breaks the AXI rule above, and release 2.0 then reads the offset presented at the edge before the transfer, where 1.1 reads the one presented at the transfer.
 The write channel decodes the port address at the transfer, as in 1.1.
 
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the FREEZE register at 0x004, so that firmware can read CODEWORDS, FAILURES, ITERATIONS, FRAMING_ERRORS and LAST_STATUS as one coherent set while traffic runs.
+Ports, clocks, reset rules and every other register are those of release 2.1.
+CONTROL is unchanged, and its bits 31:4 still read 0 and ignore writes.
+
+.. table:: FREEZE (0x004)
+
+   ===== ====== ===== =====================================================================
+   Bits  Kind   Reset Meaning
+   ===== ====== ===== =====================================================================
+   0     RW     0     1 holds the five statistics registers, 0 lets them follow the traffic
+   31:1  RO     0     read 0, writes ignored
+   ===== ====== ===== =====================================================================
+
+Reads and writes of 0x004 complete with OKAY.
+Bit 0 is written when s_axi_wstrb[0] is high, and a write with s_axi_wstrb[0] low completes with OKAY and changes nothing.
+FREEZE is an AXI-domain offset, so it is answered at once during a core reset.
+In releases 1.0 to 2.1 the offset 0x004 is unmapped and answered with SLVERR.
+
+Events and the freeze sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each event has an edge, the clk edge before the one at which its counter counts it.
+For a status beat this is the edge that accepts it (hd_valid, hd_last and hd_ready high), at which LAST_STATUS loads, and the beat's failure and iterations share it.
+For a framing error it is the edge at which the ingress sees the error.
+
+An event is recorded when FREEZE is 0 at its edge, and lost when FREEZE is 1.
+FREEZE at an edge means the value that the register holds just before that edge.
+A recorded status beat loads LAST_STATUS at its edge and is counted in CODEWORDS, FAILURES (when it failed) and ITERATIONS at the next edge.
+A lost status beat changes none of the four, so a codeword is either in all of them or in none.
+A recorded framing error is counted in FRAMING_ERRORS at the next edge, and a lost one is not counted.
+
+A write transfer to 0x004 completes at an axi_clk edge, which is also a clk edge c.
+FREEZE takes the new value at edge c.
+Events whose edge is c or earlier see the old value, and events whose edge is c + 1 or later see the new one.
+
+.. table:: Edges relative to the write transfer that completes at clk edge c
+
+   ====================================== ============================================= =============================================
+   Write                                  Recorded                                      Lost
+   ====================================== ============================================= =============================================
+   1 to bit 0 (freeze)                    events with edge c or earlier                 events with edge c + 1 until FREEZE is cleared
+   0 to bit 0 (unfreeze)                  events with edge c + 1 or later               events with edge c or earlier while frozen
+   ====================================== ============================================= =============================================
+
+So with a freeze written at edge c, the last counter changes for recorded events happen at edge c + 1, and the five registers then hold until FREEZE is cleared.
+A read of FREEZE returns the value before the edge that completes its address transfer, like every other register.
+
+Clears and resets while frozen
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A counter clear acts while FREEZE is 1, in the clk cycles of the AXI cycle after its write transfer as before, and the counter then holds 0 until FREEZE is cleared.
+At every clk edge a clear or a core reset wins over a count, whatever FREEZE is.
+The slave completes at most one write every three axi_clk cycles, so a clear written at edge c acts at c + 1 and c + 2, and a FREEZE write completes at c + 6 or later, or at c - 6 or earlier.
+A clear and a change of FREEZE by writes therefore never act at one clk edge, and the outcome of each follows from the rules above without regard to the other.
+The nearest case is a FREEZE write at edge c followed by a clear at c + 6: with the freeze set, the counters hold from edge c + 2 and fall to 0 at c + 7. With the freeze cleared at c, events from edge c + 1 are counted from c + 2, and the clear at c + 7 and c + 8 takes the counters to 0, losing the events of edges c + 6 and c + 7.
+
+.. table:: Resets with FREEZE set
+
+   ====================== =========================================================================
+   Reset                  Effect
+   ====================== =========================================================================
+   core (rst_n) alone     the counters and LAST_STATUS take 0 and FREEZE stays 1, so they hold 0 after the reset until FREEZE is cleared
+   AXI (axi_rst_n) alone  FREEZE takes 0 with the other AXI registers, at the first axi_clk edge at which the domain reset acts, so events from the next clk edge on are recorded. The counters and LAST_STATUS keep their values
+   ====================== =========================================================================
+
+An access to 0x004 can start in the first cycle after either reset ends, as for every AXI-domain offset, and an access to a counter in the first cycle after an AXI reset ends as before.
+After a core reset the counters read 0, and with FREEZE set they stay 0 through traffic.
+
+.. table:: Requests that meet in release 2.2
+
+   ============================================ ===================================================================
+   Requests                                     Outcome
+   ============================================ ===================================================================
+   FREEZE write and status beat at one edge c   the beat sees the old FREEZE value, and is recorded if the write sets FREEZE and lost if it clears it
+   FREEZE write and framing error at one edge   as for a status beat
+   counter clear while frozen                   the counter takes 0 and holds it
+   FREEZE read and write at one edge            the read returns the value before the write
+   counter or LAST_STATUS read while frozen     the frozen value, stable from edge c + 2 after the freeze write at c
+   ============================================ ===================================================================

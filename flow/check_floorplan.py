@@ -124,9 +124,13 @@ def check_spares(checks, arguments, design, masters, chains, pin_net, drivers, s
                 "%d clusters (%d lanes, %d channels, %d grid), %d cells, %.1f um2, each of %d cells, SLVT among the lanes %s"
                 % (len(clusters), len(lanes), len(channels), len(grid), cells, area, sum(SPARE_CLUSTER.values()), wrong[:3]))
 
-    # inputs tied low by the cluster's own tie cell, gate outputs unloaded
+    # inputs tied low by the cluster's own tie cell, gate outputs unloaded, except on the spares
+    # that a metal-only change took, which must have left the tie net and drive a load
+    used = read_used(arguments.spares_used) if arguments.spares_used else set()
+    unknown = sorted(used - set(spares))
     loose = []
     loaded = []
+    unused_pins = []
     for cluster, names in sorted(clusters.items()):
         ties = [name for name in names if spares[name]["master"].startswith("TIELO")]
         tie_net = pin_net.get((ties[0], "L")) if len(ties) == 1 else None
@@ -134,6 +138,16 @@ def check_spares(checks, arguments, design, masters, chains, pin_net, drivers, s
         for name in names:
             component = present.get(name)
             if component is None:
+                continue
+            if name in used:
+                master = masters[component.master]
+                for pin in master.signal_pins():
+                    net = pin_net.get((name, pin.name))
+                    others = [connection for connection in design.nets.get(net, []) if connection != (name, pin.name)]
+                    if pin.direction == "INPUT" and pin.name not in ("SI", "SE") and (net is None or net == tie_net):
+                        unused_pins.append("%s/%s" % (name, pin.name))
+                    elif pin.direction == "OUTPUT" and not others:
+                        unused_pins.append("%s/%s" % (name, pin.name))
                 continue
             master = masters[component.master]
             is_flop = component.master.startswith("SDFH")
@@ -155,6 +169,11 @@ def check_spares(checks, arguments, design, masters, chains, pin_net, drivers, s
                 loose.append("%s: %s" % (tie_net, strangers[:2]))
     checks.item("spare inputs", not loose, "gate inputs and flop D on their cluster's tie cell alone %s" % loose[:3])
     checks.item("spare outputs", not loaded, "gate outputs drive nothing %s" % loaded[:3])
+    if arguments.spares_used:
+        checks.item("spare use", used and not unknown and not unused_pins,
+                    "%d spares used, %d untouched; %d used names not in the list %s, %d used pins left on a tie net "
+                    "or unloaded %s" % (len(used), len(spares) - len(used), len(unknown), unknown[:3], len(unused_pins),
+                                        unused_pins[:3]))
 
     # spare flops on the clock tree of their cluster's clock, and in a chain
     chained = {flop for chain in chains for flop in chain["flops"]}
@@ -235,6 +254,19 @@ def net_maps(design, masters):
     return pin_net, drivers
 
 
+def read_used(path):
+    """Spare cells that a metal-only change used, the fourth column of its edit table."""
+    used = set()
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] in ("flop", "gate"):
+                used.add(fields[3])
+    if not used:
+        raise layout.LayoutError("%s names no used spare" % path)
+    return used
+
+
 def spare_master(present, spares, name):
     component = present.get(name)
     return component.master if component is not None else spares[name]["master"]
@@ -261,6 +293,7 @@ def main():
     parser.add_argument("--spare-reach", type=float, default=11.0)
     parser.add_argument("--spare-lane-reach", type=float, default=11.0)
     parser.add_argument("--spare-channels", type=int, default=6)
+    parser.add_argument("--spares-used", help="edit table of a metal-only change, whose spares count as used")
     parser.add_argument("--spares-only", action="store_true",
                         help="the spare items alone, for a routed layout that the placement items do not fit")
     arguments = parser.parse_args()

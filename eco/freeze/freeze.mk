@@ -1,0 +1,92 @@
+# release 2.2: the FREEZE register as a metal-only change on the routed 2.1 database, made with
+# 2.1's spare cells alone (doc/plan.rst, section "Metal-only ECO: counter freeze (release 2.2)")
+FREEZE_BUILD := build/freeze
+FREEZE_SOURCE := $(FREEZE_BUILD)/src
+FREEZE_PATCH := eco/freeze/counter_freeze.patch
+FREEZE_VIEWS := views/2.2
+
+ifndef GRADE_INNER
+
+.PHONY: freeze-source
+
+freeze-source: $(FREEZE_SOURCE)/files.f
+
+# patched copies of the grade's RTL, bench and unit benches: 1.1's change, the grade's, then FREEZE
+$(FREEZE_BUILD)/stamps/source: FORCE
+	@$(STAMP) $@ $(ECO_PATCH) $(GRADE_PATCH) $(FREEZE_PATCH) $(RTL_SOURCES) $(FILELIST) tb/sdfec_tb.sv $(wildcard tests/units/*) \
+	  $(wildcard sim/*.v)
+
+$(FREEZE_SOURCE)/files.f: $(FREEZE_BUILD)/stamps/source
+	rm -rf $(FREEZE_SOURCE)
+	@mkdir -p $(FREEZE_SOURCE)/tests
+	cp -r rtl tb sim $(FREEZE_SOURCE)/
+	cp -r tests/units $(FREEZE_SOURCE)/tests/
+	for patch in $(ECO_PATCH) $(GRADE_PATCH) $(FREEZE_PATCH); do \
+	  patch -p1 --no-backup-if-mismatch -d $(FREEZE_SOURCE) < $$patch || exit 1; \
+	done
+	sed -e 's#^rtl/#$(FREEZE_SOURCE)/rtl/#' $(FREEZE_SOURCE)/rtl/files.f > $@.new
+	@mv $@.new $@
+
+# a step of 2.2 that runs in the project's folder, with a log and a time limit; the layout's
+# stages run in 2.1's folder (eco/freeze/layout.mk)
+define freeze_step
+	@mkdir -p $(FREEZE_BUILD)/logs
+	@echo "== freeze $(1)"
+	@start=$$(date +%s%N); \
+	if ! timeout $(STAGE_TIMEOUT) $(2) > $(FREEZE_BUILD)/logs/$(1).log 2>&1; then \
+	  tail -n 30 $(FREEZE_BUILD)/logs/$(1).log; echo "freeze $(1) failed, see $(FREEZE_BUILD)/logs/$(1).log"; exit 1; \
+	fi; \
+	printf '%-14s %6.1f s\n' $(1) $$(( ($$(date +%s%N) - start) / 1000000 ))e-3 | tee -a $(FREEZE_BUILD)/logs/times.txt
+endef
+
+.PHONY: freeze-edits freeze-reference
+
+# 2.1's sign-off parasitics and timing, from which the joins are chosen
+FREEZE_START_SIGNOFF := $(FREEZE_BUILD)/start_signoff
+
+$(FREEZE_BUILD)/stamps/start_signoff: FORCE
+	@$(STAMP) $@ $(SPARE_BUILD)/final/sdfec.def $(SPARE_BUILD)/final/sdfec.gds signoff/sdfec_1200_spare.toml \
+	  signoff/sdfec_1200.limits.toml grade/constraints/sdfec_func.sdc "signoff=$$(signoff --version 2>&1 | head -n 1)"
+
+$(FREEZE_START_SIGNOFF)/parasitics/SS.spef: $(FREEZE_BUILD)/stamps/start_signoff
+	$(call freeze_step,start_signoff,signoff run signoff/sdfec_1200_spare.toml -j 4 --only slack --out $(FREEZE_START_SIGNOFF))
+
+# the edit list: candidate joins, their slack in 2.1, then the choice and the spares
+FREEZE_EDIT_DIR := $(FREEZE_BUILD)/edits
+# clusters that the edits leave alone: at grid041 and grid022 the router could not close the M2 end-of-line
+# spacing between the cluster's tie net and a gate output (runs/18_freeze_eco.rst)
+FREEZE_AVOID := grid041 grid022
+FREEZE_NETLISTS = --synth $(SPARE_BUILD)/synth/sdfec.v --final $(SPARE_BUILD)/final/sdfec.v --liberty $(PLATFORM_DIR)/lib/NLDM
+
+$(FREEZE_EDIT_DIR)/pins.tsv: $(SPARE_BUILD)/synth/sdfec.v $(SPARE_BUILD)/final/sdfec.v $(SPARE_BUILD)/final/sdfec.def eco/freeze/edits.py
+	@mkdir -p $(@D)
+	$(PYTHON) eco/freeze/edits.py candidates $(FREEZE_NETLISTS) --def $(SPARE_BUILD)/final/sdfec.def --pins $@.new
+	@mv $@.new $@
+
+$(FREEZE_EDIT_DIR)/slack.tsv: $(FREEZE_EDIT_DIR)/pins.tsv $(FREEZE_START_SIGNOFF)/parasitics/SS.spef eco/freeze/slack.tcl
+	$(call freeze_step,slack_before,env SLACK_DB=$(SPARE_FLOW)/final/sdfec.odb SLACK_SPEF=$(abspath $(FREEZE_START_SIGNOFF))/parasitics/SS.spef \
+	  SLACK_PINS=$(abspath $<) SLACK_OUT=$(abspath $@).new sh -c 'cd $(SPARE_ROOT) && $(LAYOUT) $(CURDIR)/eco/freeze/slack.tcl')
+	@mv $@.new $@
+
+$(FREEZE_EDIT_DIR)/edits.tcl $(FREEZE_EDIT_DIR)/edits_netlist.tcl $(FREEZE_EDIT_DIR)/edits.tsv &: $(FREEZE_EDIT_DIR)/slack.tsv \
+  $(SPARE_BUILD)/final/sdfec.def $(SPARE_BUILD)/handoff/sdfec_spares.csv eco/freeze/edits.py $(FREEZE_BUILD)/stamps/avoid
+	$(PYTHON) eco/freeze/edits.py map $(FREEZE_NETLISTS) --pins $(FREEZE_EDIT_DIR)/pins.tsv --slack $< \
+	  --def $(SPARE_BUILD)/final/sdfec.def --spares $(SPARE_BUILD)/handoff/sdfec_spares.csv --prefix $(SPARE_PREFIX) --avoid '$(FREEZE_AVOID)' \
+	  --layout-edits $(FREEZE_EDIT_DIR)/edits.tcl --netlist-edits $(FREEZE_EDIT_DIR)/edits_netlist.tcl --table $(FREEZE_EDIT_DIR)/edits.tsv
+
+$(FREEZE_BUILD)/stamps/avoid: FORCE
+	@$(STAMP) $@ "avoid=$(FREEZE_AVOID)"
+
+freeze-edits: $(FREEZE_EDIT_DIR)/edits.tcl
+
+# the reference of sign-off's equivalence: 2.1's synthesized netlist with the same edits
+$(FREEZE_BUILD)/synth/sdfec.v: $(FREEZE_EDIT_DIR)/edits_netlist.tcl $(SPARE_BUILD)/synth/sdfec.v eco/freeze/apply.tcl eco/freeze/reference.tcl
+	@mkdir -p $(@D)
+	$(call freeze_step,reference,env FREEZE_START_NETLIST=$(SPARE_BUILD)/synth/sdfec.v FREEZE_EDITS=$< FREEZE_NETLIST=$@ \
+	  $(LAYOUT) eco/freeze/reference.tcl)
+
+freeze-reference: $(FREEZE_BUILD)/synth/sdfec.v
+
+endif
+
+include eco/freeze/layout.mk
