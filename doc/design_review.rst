@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 Each finding below was shown with a failing case, and the plan was changed where a fix is given.
-Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, findings 17 and 18 from the LAST_STATUS change of release 1.1, findings 19 and 20 from a reading of release 1.1, findings G1 to G3 from the review of the plan of the 1.2 GHz grade (release 2.0), and findings S1 to S5 from the review of the spare-cell plan (release 2.1).
+Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, findings 17 and 18 from the LAST_STATUS change of release 1.1, findings 19 and 20 from a reading of release 1.1, findings G1 to G3 from the review of the plan of the 1.2 GHz grade (release 2.0), findings S1 to S5 from the review of the spare-cell plan (release 2.1), and findings E1 to E5 from the review of the plan of the metal-only change (release 2.2).
 The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), model test, own check or sign-off run that covers each finding.
 
 .. table:: Findings
@@ -129,4 +129,23 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
        point falls there, and a read-data register           rows are free                                  (6 channel clusters)
        at mid-height lies about 17 um from a
        cluster
+   E1  Re-synthesized cones of the changed          high     the change is a list of edits at named nets of make equiv-freeze (reference equal
+       registers hold 32-bit incrementers and a              2.1's netlists, mapped onto unused spares by   to the RTL), frozen goals cells
+       36-bit adder, hundreds of cells of types              eco/freeze/edits.py, which refuses any other   added, removed, moved and resized
+       that no spare cluster holds                           cell                                           0 (runs/18_freeze_eco.rst)
+   E2  A fresh synthesis of the patched RTL orders  high     the reference is 2.1's synthesized netlist     make equiv-freeze, sign-off equiv
+       the governor's adder trees anew, and sign-            with the same edits, proved equal to the       and rtl on sdfec_1200_eco
+       off's equivalence fails on an undecided               patched RTL before layout
+       point
+   E3  LAST_STATUS loads at the acceptance edge and medium   the counters are gated by a clk-domain copy of bench run freeze (beat at c - 1, c
+       the counters one edge later, so a freeze              FREEZE taken at the acceptance edge, and the   and c + 1), AXI unit test, sign-
+       written at that edge mixes codewords N and N          LAST_STATUS term joins the early input of the  off setup on the hd_ready paths
+       - 1                                                   load, chosen by 2.1's sign-off slack
+   E4  A freeze bit in CONTROL breaks the rule that medium   FREEZE is a register of its own at 0x004,      bench runs axi and freeze, AXI
+       unnamed bits ignore writes, and firmware of           which 1.0 to 2.1 answered with SLVERR, and     unit test, on the 2.2 RTL and
+       1.x that writes ones there would freeze the           CONTROL is unchanged                           netlists
+       counters
+   E5  dont_touch on every spare gate, tie cell and low      the edit procs clear dont_touch on the cells   make freeze-layout, spare use item
+       tie net stops the first disconnect of a tie           and tie nets that they take and set it again   of the floorplan and scan check
+       net                                                   at the end
    === ============================================ ======== ============================================== ==================================

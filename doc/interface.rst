@@ -309,7 +309,7 @@ Release 2.2
 -----------
 
 Release 2.2 is release 2.1 with the FREEZE register at 0x004, so that firmware can read CODEWORDS, FAILURES, ITERATIONS, FRAMING_ERRORS and LAST_STATUS as one coherent set while traffic runs.
-Ports, clocks, reset rules and every other register are those of release 2.1.
+Ports, clocks, reset rules and every other register are those of release 2.1, which has the function of release 2.0 and spare cells in its layout.
 CONTROL is unchanged, and its bits 31:4 still read 0 and ignore writes.
 
 .. table:: FREEZE (0x004)
@@ -331,7 +331,7 @@ Events and the freeze sample
 
 Each event has an edge, the clk edge before the one at which its counter counts it.
 For a status beat this is the edge that accepts it (hd_valid, hd_last and hd_ready high), at which LAST_STATUS loads, and the beat's failure and iterations share it.
-For a framing error it is the edge at which the ingress sees the error.
+For a framing error it is the edge that accepts the LLR beat that shows the error.
 
 An event is recorded when FREEZE is 0 at its edge, and lost when FREEZE is 1.
 FREEZE at an edge means the value that the register holds just before that edge.
@@ -352,7 +352,8 @@ Events whose edge is c or earlier see the old value, and events whose edge is c 
    0 to bit 0 (unfreeze)                  events with edge c + 1 or later               events with edge c or earlier while frozen
    ====================================== ============================================= =============================================
 
-So with a freeze written at edge c, the last counter changes for recorded events happen at edge c + 1, and the five registers then hold until FREEZE is cleared.
+So with a freeze written at edge c, LAST_STATUS loads for the last time at edge c and the counters change for the last time at edge c + 1.
+A read whose address transfer completes at edge c + 2 or later returns the frozen set, until FREEZE is cleared.
 A read of FREEZE returns the value before the edge that completes its address transfer, like every other register.
 
 Clears and resets while frozen
@@ -360,9 +361,12 @@ Clears and resets while frozen
 
 A counter clear acts while FREEZE is 1, in the clk cycles of the AXI cycle after its write transfer as before, and the counter then holds 0 until FREEZE is cleared.
 At every clk edge a clear or a core reset wins over a count, whatever FREEZE is.
-The slave completes at most one write every three axi_clk cycles, so a clear written at edge c acts at c + 1 and c + 2, and a FREEZE write completes at c + 6 or later, or at c - 6 or earlier.
+Successive write transfers complete at least three axi_clk cycles apart, because the ready of the next write rises only after the response of the last one has been taken.
+So a clear written at edge c acts at c + 1 and c + 2, and a FREEZE write completes at c + 6 or later, or at c - 6 or earlier.
 A clear and a change of FREEZE by writes therefore never act at one clk edge, and the outcome of each follows from the rules above without regard to the other.
-The nearest case is a FREEZE write at edge c followed by a clear at c + 6: with the freeze set, the counters hold from edge c + 2 and fall to 0 at c + 7. With the freeze cleared at c, events from edge c + 1 are counted from c + 2, and the clear at c + 7 and c + 8 takes the counters to 0, losing the events of edges c + 6 and c + 7.
+The nearest case is a FREEZE write at edge c followed by a clear of one counter at c + 6.
+With the freeze set, the counters hold from edge c + 2, and the cleared counter falls to 0 at c + 7 and holds 0.
+With the freeze cleared at c, events from edge c + 1 are counted from c + 2, and the clear at c + 7 and c + 8 takes the cleared counter to 0, so its counts up to edge c + 7 are gone.
 
 .. table:: Resets with FREEZE set
 
@@ -373,7 +377,8 @@ The nearest case is a FREEZE write at edge c followed by a clear at c + 6: with 
    AXI (axi_rst_n) alone  FREEZE takes 0 with the other AXI registers, at the first axi_clk edge at which the domain reset acts, so events from the next clk edge on are recorded. The counters and LAST_STATUS keep their values
    ====================== =========================================================================
 
-An access to 0x004 can start in the first cycle after either reset ends, as for every AXI-domain offset, and an access to a counter in the first cycle after an AXI reset ends as before.
+An access to 0x004 can start in the first cycle after either reset ends, as for every AXI-domain offset.
+An access to a counter can start in the first AXI cycle after either reset ends, and its ready rises in the cycle after the valid is seen.
 After a core reset the counters read 0, and with FREEZE set they stay 0 through traffic.
 
 .. table:: Requests that meet in release 2.2
@@ -381,7 +386,7 @@ After a core reset the counters read 0, and with FREEZE set they stay 0 through 
    ============================================ ===================================================================
    Requests                                     Outcome
    ============================================ ===================================================================
-   FREEZE write and status beat at one edge c   the beat sees the old FREEZE value, and is recorded if the write sets FREEZE and lost if it clears it
+   FREEZE write and status beat at one edge c   the beat sees the value of FREEZE before the write
    FREEZE write and framing error at one edge   as for a status beat
    counter clear while frozen                   the counter takes 0 and holds it
    FREEZE read and write at one edge            the read returns the value before the write

@@ -37,6 +37,25 @@ sdfec_1200,setup_slack_ns,0.02675
 sdfec_1200,synth_cells,37904
 sdfec_1200,timed_endpoints,38060
 sdfec_1200,wire_length_um,505480
+sdfec_1200_eco,bench_chain_cycles,2
+sdfec_1200_eco,bench_codeword_cycles,517
+sdfec_1200_eco,bench_iteration_cycles,151
+sdfec_1200_eco,bench_swap_cycles,20
+sdfec_1200_eco,bench_workload_from_ns,169
+sdfec_1200_eco,bench_workload_to_ns,11498
+sdfec_1200_eco,cell_area_um2,7331.35
+sdfec_1200_eco,core_area_um2,20431.6
+sdfec_1200_eco,die_area_um2,21347.9
+sdfec_1200_eco,excepted_endpoints,8
+sdfec_1200_eco,exceptions,4
+sdfec_1200_eco,hold_slack_ns,0.012065
+sdfec_1200_eco,max_delays_ns,0.5
+sdfec_1200_eco,period_ns,0.833
+sdfec_1200_eco,power_mw,127.241
+sdfec_1200_eco,setup_slack_ns,0.025312
+sdfec_1200_eco,synth_cells,37945
+sdfec_1200_eco,timed_endpoints,38336
+sdfec_1200_eco,wire_length_um,515099
 sdfec_1200_spare,bench_chain_cycles,2
 sdfec_1200_spare,bench_codeword_cycles,517
 sdfec_1200_spare,bench_iteration_cycles,151

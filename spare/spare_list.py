@@ -3,6 +3,7 @@
 place, clock and scan chain, for the next metal-only fix.
 
 usage: spare_list.py --def FINAL.def --lef LEF... --chains scan_chains.txt --prefix spare_ --out FILE.csv
+         [--release 2.2 --mark-used]
 """
 
 import argparse
@@ -46,6 +47,9 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--prefix", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--release", default="2.1")
+    parser.add_argument("--mark-used", action="store_true",
+                        help="add a column that marks the spares whose inputs have left their cluster's tie net")
     arguments = parser.parse_args()
 
     technology, masters = layout.read_lef(arguments.lef)
@@ -87,18 +91,26 @@ def main():
             if name not in chains:
                 raise layout.LayoutError("spare flop %s is in no scan chain" % name)
             chain, position = chains[name]
-        rows.append([match.group("cluster"), name, component.master, "%.3f" % box[0], "%.3f" % box[1],
-                     layout.DEF_ORIENT.get(component.orient, component.orient), clock, chain, position])
+        row = [match.group("cluster"), name, component.master, "%.3f" % box[0], "%.3f" % box[1],
+               layout.DEF_ORIENT.get(component.orient, component.orient), clock, chain, position]
+        if arguments.mark_used:
+            tie = "%s%s_tie" % (arguments.prefix, match.group("cluster"))
+            inputs = [pin for pin, terminal in masters[component.master].pins.items()
+                      if terminal.direction == "INPUT" and pin not in ("SI", "SE", "CLK") and (name, pin) in pin_net]
+            row.append("used" if any(pin_net[(name, pin)] != tie for pin in inputs) else "")
+        rows.append(row)
     if not rows:
         raise layout.LayoutError("the layout has no cell named %s*" % arguments.prefix)
 
     with open(arguments.out, "w", newline="") as stream:
-        stream.write("# spare cells of release 2.1, written by spare/spare_list.py from the final layout\n")
+        stream.write("# spare cells of release %s, written by spare/spare_list.py from the final layout\n" % arguments.release)
         writer = csv.writer(stream, lineterminator="\n")
-        writer.writerow(["cluster", "instance", "cell", "x_um", "y_um", "orient", "clock", "chain", "chain_position"])
+        writer.writerow(["cluster", "instance", "cell", "x_um", "y_um", "orient", "clock", "chain", "chain_position"] +
+                        (["used"] if arguments.mark_used else []))
         writer.writerows(rows)
-    print("spare list: %d cells in %d clusters, %d flops" % (
-        len(rows), len({row[0] for row in rows}), sum(1 for row in rows if row[6])))
+    print("spare list: %d cells in %d clusters, %d flops%s" % (
+        len(rows), len({row[0] for row in rows}), sum(1 for row in rows if row[6]),
+        ", %d used" % sum(1 for row in rows if row[-1] == "used") if arguments.mark_used else ""))
     return 0
 
 

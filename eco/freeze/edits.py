@@ -238,9 +238,11 @@ HD_LAST = "u_io.hd_last$_DFFE_PP_"
 EVENTS = ["u_axi.codeword_event$_SDFF_PP0_", "u_axi.failure_event$_SDFF_PP0_", "u_axi.framing_event$_DFF_P_"]
 FLOPS = {"freeze": "axi_clk", "copy": "clk"}
 GROUP_CELLS = {"write": ["_42673_", "_67114_"], "read": ["_67119_", "_67142_"], "status": ["_67510_", "_67507_"],
-               "beat": ["_67509_"],
+               "beat": ["_67509_"], "read_value": ["_67140_"], "read_value_repeater": ["_67140_", "_67142_"],
                "event": EVENTS}
-GROUP_ORDER = ["write", "freeze", "status", "beat", "event", "repeater", "read"]
+# read data bit 0 goes first: its term joins an AND4x1 whose net has no slew to spare, 86 um from
+# the register, so it stands by that gate and a repeater drives the way, as a buffer did in 2.1
+GROUP_ORDER = ["read_value", "read_value_repeater", "write", "freeze", "status", "beat", "event", "repeater", "read"]
 
 # a NOR2 or NAND2 may take a cluster's OAI22 or AOI22 with each input on two pins, where that is
 # nearer by more than the penalty in um
@@ -252,7 +254,7 @@ TERM_REACH = 30.0
 REPEATERS = [0.1, 0.45, 0.8]
 FREEZE_PLACE = 0.4
 COPY_BRANCH = 2
-GROUPS = [("repeater_", "repeater"), ("freeze_far", "event"), ("write", "write"), ("strobe", "write"), ("freeze_", "write"), ("freeze", "freeze"), ("read", "read"),
+GROUPS = [("read_value_repeater", "read_value_repeater"), ("read_value", "read_value"), ("read_freeze", "freeze"), ("repeater_", "repeater"), ("freeze_far", "event"), ("write", "write"), ("strobe", "write"), ("freeze_", "write"), ("freeze", "freeze"), ("read", "read"),
           ("status", "status"), ("beat", "beat"), ("codeword", "event"), ("failure", "event"), ("framing", "event")]
 
 
@@ -293,7 +295,9 @@ def choices(synth):
             (("_67142_", "A1"), [("read_freeze_n", "NAND2", {"A": decode_read, "B": freeze}, ("new", "read_freeze_n")),
                                  ("read_value", "OAI22", {"A1": ("new", "read_freeze_n"), "A2": ("pin", "_67108_", "A"),
                                                           "B1": ("pin", "_67141_", "A"), "B2": ("pin", "_67141_", "A")},
-                                  ("new", "read_value"))], ("new", "read_value")),
+                                  ("new", "read_value")),
+                                 ("read_value_repeater", "BUF", {"A": ("new", "read_value")}, ("new", "read_value_repeater"))],
+             ("new", "read_value_repeater")),
         ]),
     ]
 

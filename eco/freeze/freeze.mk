@@ -87,6 +87,69 @@ $(FREEZE_BUILD)/synth/sdfec.v: $(FREEZE_EDIT_DIR)/edits_netlist.tcl $(SPARE_BUIL
 
 freeze-reference: $(FREEZE_BUILD)/synth/sdfec.v
 
+# the build of 2.2: the patched sources, the reference netlist and the layout
+FREEZE_MAKE = $(MAKE) --no-print-directory -C $(SPARE_ROOT) GRADE_INNER=1 SPARE_INNER=1 FLOW_BUILD=$(FREEZE_FLOW)
+
+.PHONY: freeze freeze-views freeze-checks freeze-check-output-clock freeze-check-floorplan freeze-picture
+
+freeze: freeze-source freeze-reference freeze-layout $(FREEZE_BUILD)/final/cells.txt
+
+$(FREEZE_BUILD)/final/cells.txt: $(FREEZE_BUILD)/final/sdfec.def flow/cell_report.py
+	$(PYTHON) flow/cell_report.py $< --slvt-limit $(SLVT_LIMIT) --report $@.new
+	@mv $@.new $@
+
+# the spare list of 2.2, with the spares that the change used marked
+$(FREEZE_BUILD)/handoff/sdfec_spares.csv: $(FREEZE_BUILD)/final/sdfec.def $(SPARE_BUILD)/global/scan_chains.txt spare/spare_list.py
+	@mkdir -p $(@D)
+	$(PYTHON) spare/spare_list.py --def $< $(LEF_ARGUMENTS) --chains $(SPARE_BUILD)/global/scan_chains.txt \
+	  --prefix $(SPARE_PREFIX) --release 2.2 --mark-used --out $@.new
+	@mv $@.new $@
+
+# hand-off views: the flow's rules on the 2.2 database, and the spare list
+freeze-views: freeze $(FREEZE_BUILD)/handoff/sdfec_spares.csv
+	$(FREEZE_MAKE) $(subst $(FLOW_BUILD)/,$(FREEZE_FLOW)/,$(HANDOFF_BUILT))
+	@mkdir -p $(FREEZE_VIEWS)
+	for view in $(notdir $(HANDOFF_VIEWS)) sdfec_spares.csv; do cp $(FREEZE_BUILD)/handoff/$$view $(FREEZE_VIEWS)/; done
+
+# the changed nets over the routed layout
+$(FREEZE_BUILD)/reports/changed_nets.png: $(FREEZE_BUILD)/final/sdfec.def $(FREEZE_BUILD)/eco/changed_nets.txt eco/freeze/picture.tcl
+	@mkdir -p $(@D)
+	env PICTURE_DEF=$< PICTURE_NETS=$(FREEZE_BUILD)/eco/changed_nets.txt PICTURE_PNG=$@ $(PICTURE) eco/freeze/picture.tcl \
+	  > $(FREEZE_BUILD)/reports/picture.log 2>&1 || { tail -n 20 $(FREEZE_BUILD)/reports/picture.log; exit 1; }
+
+freeze-picture: $(FREEZE_BUILD)/reports/changed_nets.png
+
+# the project's own checks on 2.2, as on 2.1, with the used spares counted as used
+FREEZE_CHECK_BUILD := $(abspath build/checks-freeze)
+FREEZE_CHECKS = $(FREEZE_MAKE) CHECK_BUILD=$(FREEZE_CHECK_BUILD) CHECK_RTL_ROOT=$(abspath $(FREEZE_SOURCE)) \
+  CHECK_CHAINS=$(SPARE_FLOW)/global/scan_chains.txt CHECK_START_DEF=$(SPARE_FLOW)/pdn/sdfec.def
+
+freeze-check-output-clock: spare-root
+	@mkdir -p $(FREEZE_CHECK_BUILD)
+	status=0; cd $(SPARE_ROOT) && env OUTPUT_DB=$(FREEZE_FLOW)/final/sdfec.odb OUTPUT_SPEF=$(FREEZE_FLOW)/final/sdfec.spef \
+	  OUTPUT_LIMIT_PS=$(GRADE_OUTPUT_CLOCK_PS) $(LAYOUT) scripts/output_clock.tcl > $(FREEZE_CHECK_BUILD)/output_clock.log 2>&1 \
+	  || status=$$?; grep -E '^(PASS|FAIL) output clock' $(FREEZE_CHECK_BUILD)/output_clock.log \
+	  || { tail -n 20 $(FREEZE_CHECK_BUILD)/output_clock.log; echo "FAIL output clock: cannot run"; exit 1; }; exit $$status
+
+freeze-check-floorplan:
+	$(MAKE) --no-print-directory spare-check-floorplan SPARE_CHECK_DEF=$(FREEZE_BUILD)/final/sdfec.def \
+	  SPARE_CHECK_OPTIONS="--spares-only --spares-used $(FREEZE_EDIT_DIR)/edits.tsv"
+
+# the checks take a copy of the final netlist, because in the inner make the netlist in 2.2's
+# folder is a target of the flow's own rules, which would lay the block out from synthesis
+$(FREEZE_CHECK_BUILD)/netlist/final.v: $(FREEZE_BUILD)/final/sdfec.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+freeze-checks: freeze-check-output-clock freeze-check-floorplan $(FREEZE_CHECK_BUILD)/netlist/final.v
+	$(FREEZE_CHECKS) CHECK_NETLIST=$(FREEZE_CHECK_BUILD)/netlist/final.v CHECK_PLACED_DEF=$(FREEZE_FLOW)/final/sdfec.def \
+	  CHECK_CLOCK_DB=$(FREEZE_FLOW)/final/sdfec.odb CHECK_CLOCK_SPEF=$(FREEZE_FLOW)/final/sdfec.spef \
+	  CHECK_CELLS_DEF=$(FREEZE_FLOW)/final/sdfec.def LIBERTY_VIEWS=$(abspath $(FREEZE_VIEWS)) \
+	  LIBERTY_NETLIST=$(FREEZE_FLOW)/handoff/sdfec.v LIBERTY_PARASITICS=$(FREEZE_FLOW)/handoff \
+	  PAIR_BUILD=$(abspath build/pair-freeze) PAIR_VIEWS=$(FREEZE_FLOW)/handoff PAIR_GDS=$(FREEZE_FLOW)/final/sdfec.gds \
+	  PAIR_DEF=$(FREEZE_FLOW)/final/sdfec.def PAIR_NETLIST=$(FREEZE_FLOW)/final/sdfec.v \
+	  checks
+
 endif
 
 include eco/freeze/layout.mk

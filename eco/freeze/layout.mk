@@ -6,8 +6,9 @@ FREEZE_FLOW := $(abspath $(FREEZE_BUILD))
 FREEZE_THREADS := 4
 
 # nets routed again beside the changed ones, only where the router finds no access to a pin or
-# leaves a violation against their wires
-FREEZE_RELEASED_NETS :=
+# leaves a violation against their wires: over posterior macro 2 the new wire of _08836_ drops
+# to M6 between the held V6 cuts of these two nets, one cut spacing short (runs/18_freeze_eco.rst)
+FREEZE_RELEASED_NETS := _08076_ _09928_
 FREEZE_SDC := $(sort $(wildcard constraints/*.sdc grade/constraints/*.sdc))
 FREEZE_TECH_LEF := $(firstword $(LEFS))
 
