@@ -29,7 +29,8 @@ reports: $(REPORT_FILES) $(FLOW_BUILD)/reports/congestion.png $(FLOW_BUILD)/repo
 flow-ci: $(FLOW_BUILD)/synth/cells.txt $(FLOW_BUILD)/place/cells.txt $(FLOW_BUILD)/checks/func.txt $(FLOW_BUILD)/checks/shift.txt $(FLOW_BUILD)/checks/floorplan.txt
 
 # equivalence of the synthesized and the placed netlist to the RTL
-.PHONY: equiv ci ci-function ci-eco ci-early ci-grade ci-grade-early ci-spare-early ci-model ci-units ci-units-eco ci-units-grade
+.PHONY: equiv ci ci-function ci-eco ci-early ci-grade ci-grade-early ci-spare-early ci-model ci-units ci-units-eco ci-units-grade \
+  ci-freeze ci-units-freeze
 
 equiv: equiv-synth equiv-placed
 
@@ -52,7 +53,7 @@ endef
 # run on release 2.1, which is the grade's flow with the spare step added, so that they take in
 # the spare step and its checks as well
 ci: ci-function ci-eco ci-grade spare-flow-ci spare-checks-placed ci-spare-early equiv-spare-placed ci-model ci-units \
-  ci-units-eco ci-units-grade
+  ci-units-eco ci-units-grade ci-freeze ci-units-freeze
 
 ci-function:
 	$(call ci_signoff,--only $(CI_RELEASED_CHECKS),ci-function)
@@ -84,6 +85,14 @@ ci-units:
 ci-units-eco: eco-source
 	env SIMULATOR="$(SIMULATOR)" UNIT_BUILD=$(abspath $(CHECK_BUILD))/units-eco $(ECO_SOURCE)/tests/units/run.sh all
 
+# the bench and unit benches of 2.2 on its patched RTL; the edit list and its equivalence need the
+# routed 2.1 layout, so they run in make signoff
+ci-freeze: freeze-source
+	$(call ci_signoff,--only $(CI_RELEASED_CHECKS),ci-freeze,signoff/sdfec_1200_eco.toml)
+
+ci-units-freeze: freeze-source
+	env SIMULATOR="$(SIMULATOR)" UNIT_BUILD=$(abspath $(CHECK_BUILD))/units-freeze $(FREEZE_SOURCE)/tests/units/run.sh all
+
 ci-units-grade: grade-source
 	env SIMULATOR="$(SIMULATOR)" UNIT_BUILD=$(abspath $(CHECK_BUILD))/units-grade $(GRADE_SOURCE)/tests/units/run.sh all
 
@@ -103,15 +112,16 @@ gds: $(FLOW_BUILD)/final/sdfec.gds
 
 handoff: $(HANDOFF_BUILT) $(HANDOFF_VIEWS)
 
-# the sign-off verdicts of 1.0, 1.1, the 1.2 GHz grade and its spare-cell release 2.1, two at a
+# the sign-off verdicts of 1.0, 1.1, the 1.2 GHz grade, its spare-cell release 2.1 and the metal-only
+# change 2.2, two at a
 # time with a log each, then the project's own checks of what they do not measure. A sign-off run
 # holds up to about 10 GB, and four at once ran this 47 GB machine out of memory.
-SIGNOFF_CONFIGURATIONS := sdfec sdfec_eco sdfec_1200 sdfec_1200_spare
+SIGNOFF_CONFIGURATIONS := sdfec sdfec_eco sdfec_1200 sdfec_1200_spare sdfec_1200_eco
 SIGNOFF_PARALLEL := 2
 SIGNOFF_CORES := 6
 SIGNOFF_LOGS := build/signoff-logs
 
-signoff: final gds handoff eco eco-views grade grade-views spare spare-views
+signoff: final gds handoff eco eco-views grade grade-views spare spare-views freeze-views
 	failed=0; pids=; running=0; mkdir -p $(SIGNOFF_LOGS); \
 	for name in $(SIGNOFF_CONFIGURATIONS); do \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$name.txt 2>&1 & pids="$$pids $$!"; \
@@ -127,4 +137,6 @@ signoff: final gds handoff eco eco-views grade grade-views spare spare-views
 	$(MAKE) equiv-eco || failed=1; \
 	$(MAKE) grade-checks || failed=1; \
 	$(MAKE) spare-checks || failed=1; \
+	$(MAKE) freeze-checks || failed=1; \
+	$(MAKE) equiv-freeze || failed=1; \
 	exit $$failed

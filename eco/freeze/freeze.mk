@@ -92,7 +92,9 @@ FREEZE_MAKE = $(MAKE) --no-print-directory -C $(SPARE_ROOT) GRADE_INNER=1 SPARE_
 
 .PHONY: freeze freeze-views freeze-checks freeze-check-output-clock freeze-check-floorplan freeze-picture
 
-freeze: freeze-source freeze-reference freeze-layout $(FREEZE_BUILD)/final/cells.txt
+# 2.2 starts from the routed 2.1 layout, its netlists and its spare list
+freeze: spare-list
+	$(MAKE) --no-print-directory freeze-source freeze-reference freeze-layout $(FREEZE_BUILD)/final/cells.txt
 
 $(FREEZE_BUILD)/final/cells.txt: $(FREEZE_BUILD)/final/sdfec.def flow/cell_report.py
 	$(PYTHON) flow/cell_report.py $< --slvt-limit $(SLVT_LIMIT) --report $@.new
@@ -106,7 +108,8 @@ $(FREEZE_BUILD)/handoff/sdfec_spares.csv: $(FREEZE_BUILD)/final/sdfec.def $(SPAR
 	@mv $@.new $@
 
 # hand-off views: the flow's rules on the 2.2 database, and the spare list
-freeze-views: freeze $(FREEZE_BUILD)/handoff/sdfec_spares.csv
+freeze-views: freeze
+	$(MAKE) --no-print-directory $(FREEZE_BUILD)/handoff/sdfec_spares.csv
 	$(FREEZE_MAKE) $(subst $(FLOW_BUILD)/,$(FREEZE_FLOW)/,$(HANDOFF_BUILT))
 	@mkdir -p $(FREEZE_VIEWS)
 	for view in $(notdir $(HANDOFF_VIEWS)) sdfec_spares.csv; do cp $(FREEZE_BUILD)/handoff/$$view $(FREEZE_VIEWS)/; done
