@@ -155,6 +155,26 @@ A metal-only fix may change the signal wiring on M2 to M7 and the vias V1 to V6 
 It leaves the base layers as they are: the wells, active, gates, the cells' local interconnect and V0, and M1, which carries the cells' pins and the supply rails, together with the M1 and M2 rails and the grid's straps on M5 to M7.
 The fix is routed on the 2.1 database with the base layers held, and the changed block is timed, checked and signed off again before its masks are made.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the FREEZE register at 0x004, made in the metal and via layers alone on the routed 2.1 layout.
+Its abstract and pin order (``views/2.2/``) equal those of 2.1 and 2.0 byte for byte, its Liberty views are written at the grade's clocks, and it takes the same slot in the row.
+
+Firmware that reads the statistics as one set writes 1 to FREEZE, reads CODEWORDS, FAILURES, ITERATIONS, FRAMING_ERRORS and LAST_STATUS in any order, and writes 0 to FREEZE.
+Every status beat and framing error while FREEZE is 1 is lost, so a ratio such as mean iterations per codeword is that of the codewords counted, and no read ever mixes two codewords.
+A read whose address transfer completes two clk edges or more after the edge of the FREEZE write returns the frozen set.
+FREEZE is an AXI-domain register, cleared by an AXI reset alone, so a core reset leaves the counters at 0 and frozen until firmware writes 0.
+Firmware for 1.x to 2.1 never writes 0x004, which answered SLVERR before, and CONTROL is unchanged (``doc/interface.rst``, Release 2.2).
+
+The change re-spins the masks of V1 to V6 and M2 to M7.
+M1, V0, the base layers, M8, M9 and the supply rails and straps are those of 2.1, and so are every cell, fill and tap cell and their places.
+The sign-off's frozen check counts each new VIA12 as a change of M1, which the GDS comparison does not show, so that item stays open (``signoff/pending``).
+
+``views/2.2/sdfec_spares.csv`` is 2.1's spare list with a column ``used`` that marks the 41 spare cells that 2.2 took: 2 flops and 39 gates in 13 clusters (channel0 to channel2, grid006, grid007, grid015, grid027, grid029, grid037, grid038, grid055, grid057 and lane22).
+The other 1,591 spare cells, 134 of the 136 flops among them, are untouched and on their tie nets, so a further fix can use them as the list gives.
+The clusters grid055 and grid057 by the AXI write ports have few gates left, and a fix there reaches farther.
+
 Resets
 ------
 

@@ -468,3 +468,67 @@ It is the only other change to the grade's flow, and the grade's own layout keep
 The timing of 2.0 holds.
 At placement, before the clock tree, the worst path into each unit was timed on 2.0's placed database and on 2.1's by the same script (finding S4): the lanes gained 8.6 ps and the syndrome 20.1 ps, and the chain's 60.6 ps loss came from the buffers that the placement's own repair chose on its cross-block wire, which it no longer shows after the tree (``runs/16_spare_layout.rst``).
 At sign-off (run 15, commit 22d3f95) setup at SS has +28.6 ps (hd_ready into the egress fill count), hold at FF +12.1 ps, output setup +105.3 ps, and the static drop is 1.53% on VDD and 1.42% on VSS, with 127.2 mW in the workload against 127.0 mW for 2.0.
+
+Metal-only ECO: counter freeze (release 2.2)
+--------------------------------------------
+
+Release 2.2 is release 2.1 with the FREEZE register at 0x004 (``doc/interface.rst``, Release 2.2), made in the metal and via layers of the routed 2.1 layout with 2.1's unused spare cells, so that 2.1's base masks are kept.
+Its RTL is the grade's with ``eco/freeze/counter_freeze.patch``, which also patches the top bench and the AXI unit test, and it is signed off as ``sdfec_1200_eco`` against the routed 2.1 DEF with the locked limits of the grade.
+
+The RTL adds the FREEZE flop on axi_clk, a clk-domain copy taken at every clk edge, an enable term after each event register that the copy gates, and a term on the load of LAST_STATUS that FREEZE itself gates, so that the five registers use the sample that FREEZE has at the edge that accepts a status beat (design review, finding E3).
+Re-synthesized cones would hold the counters' incrementers, so the netlist change is a list of edits at named nets (finding E1), written by ``eco/freeze/edits.py``:
+
+- each term that joins existing logic is placed at the input, of those that carry it, with the most setup slack in 2.1's sign-off timing, so the LAST_STATUS terms join the registered hd_last side of the load and hold terms and hd_ready passes through the same gates as in 2.1;
+- the decodes of 0x004 on the write and the read address are ANDs of nets that already decode the address, found by evaluating every net of 2.1's synthesized netlist over the 12 address bits, and of single address bits, built from NAND2, NOR2 and INV; the write decode takes no net driven farther than 30 um from the write logic, since the write address has only 666 ps left of its cycle;
+- the three event registers keep their nets and loads, and a gate takes their place as the driver (the register's scan hop moves with it), so the event registers themselves keep 2.1's next state; they take the ungated beat from a NAND2 and an inverter of their own beside the AND3 of hd_valid and hd_ready;
+- every net of the edits is found in 2.1's final netlist by the same function under random register and port values, since the router's repair renamed, buffered and swapped pins of the synthesized netlist.
+
+Each gate then takes the nearest unused spare of its type to the cells that its group serves, and a NOR2 or NAND2 may take an OAI22 or AOI22 of a nearer cluster with each input on two pins.
+FREEZE bounds two paths, the write address from the ports at the north-west corner and the LAST_STATUS terms some 190 um away at the south edge, where the axi_clk to clk path has one clk cycle less 80 ps of inter-clock uncertainty.
+It is therefore placed 40% of the way between them, and reaches the far terms through a buffer beside it and repeaters at 45% and 80% of the way; the copy branches off at the second repeater.
+The script refuses any cell that is not an unused spare, and the edit procs (``eco/freeze/apply.tcl``) refuse a spare whose inputs have left its tie net, clear dont_touch on the spares and tie nets that they take and set it again (finding E5).
+The same edits on 2.1's synthesized netlist give the reference of the sign-off's equivalence, which the equivalence checker proves equal to the patched RTL before layout (finding E2, ``make equiv-freeze``).
+
+The change takes 2 flops and 39 gates in 13 clusters, against 20 to 35 gates estimated at the plan, because the 190 um of FREEZE's run needs four buffers, the ungated beat two gates, and the x1 spares' single polarity some inverters.
+
+.. table:: Joins of release 2.2, setup slack at SS from the sign-off's parasitics of 2.1 (run 15) and 2.2 (run 16)
+
+   ===================== ============== ======================= ================================ ========= =========
+   Term                  Joins at       Candidates (2.1 slack)  Spares                           2.1       2.2
+   ===================== ============== ======================= ================================ ========= =========
+   LAST_STATUS load      ``_67510_/A``  A +511.6, B +65.5 ps    grid007 (INV), grid037 (FREEZE), +511.6 ps +69.5 ps
+                                                                repeaters grid015, channel0,
+                                                                grid029
+   LAST_STATUS hold      ``_67507_/A1`` A1 +544.3, B +49.4 ps   grid007 (NAND2)                  +544.3 ps +119.8 ps
+   write response (OKAY) ``_67114_/A2`` A2 +393.3, A3 +191.5 ps grid027, write decode in grid055 +393.3 ps +122.6 ps
+                                                                and grid057
+   read response (OKAY)  ``_67119_/A2`` A2 +959.6, A1 +387.4 ps grid027, read decode in grid027, +959.6 ps +820.3 ps
+                                                                grid057 and lane22
+   read data bit 0       ``_67142_/A1`` A1 +181.6 ps            grid006 (OAI22), grid037         +181.6 ps +58.1 ps
+   ===================== ============== ======================= ================================ ========= =========
+
+.. table:: Registers and event gates of release 2.2
+
+   =============================== ========================== ============================================= =========
+   Edit                            Net                        Spares                                        2.2 slack
+   =============================== ========================== ============================================= =========
+   FREEZE, next state and reset    D of ``spare_grid037_01``  SDFH grid037, write enable and mux in grid055 +50.5 ps
+                                                              and grid057
+   copy of FREEZE on clk           D of ``spare_channel2_01`` SDFH channel2, INV channel2                   +345.6 ps
+   CODEWORDS and ITERATIONS enable ``_08837_``                INV and NAND2 in channel2                     +184.2 ps
+   FAILURES enable                 ``_08838_``                INV channel1, NAND2 channel2                  +347.7 ps
+   FRAMING_ERRORS enable           ``_08836_``                INV channel1, NAND2 channel2                  +285.3 ps
+   ungated beat of the event regs  D of ``codeword_event``,   NAND2 and INV in grid038                      +46.3 ps,
+                                   ``_68623_/B``                                                            +30.8 ps
+   =============================== ========================== ============================================= =========
+
+The complete list, with the cell of each gate, is ``build/freeze/edits/edits.tsv`` of ``make freeze-edits``, and the edit lists of the layout and of the reference netlist are ``edits.tcl`` and ``edits_netlist.tcl`` beside it.
+The event slacks are those at the register's output in 2.2.
+
+The layout stage (``eco/freeze/layout.mk``) applies the edit list to 2.1's routed database and refuses any cell added, removed, moved, resized or turned.
+It takes the wiring off the changed nets alone and routes them on M2 to M7 in a scratch session in which every other net is special, with its shapes as special wires, so that the router keeps them exactly; the new wiring is then copied into the patched database, and the whole layout is checked for DRC and antennas.
+Antennas are cured with metal only.
+The tie nets of the clusters that give cells are routed anew as a whole.
+Where the router could not close a spacing rule against held wires, two held nets over posterior macro 2 are routed again beside the changed ones (``FREEZE_RELEASED_NETS``), and clusters grid041 and grid022, where it could not close the M2 end-of-line spacing at the cluster, are left unused (``FREEZE_AVOID``).
+The change re-spins V1 to V6 and M2 to M7; M1, V0, the base layers, M8, M9 and the supply wiring are unchanged (``runs/18_freeze_eco.rst``).
+At sign-off (run 16) setup at SS has +25.3 ps and hold at FF +12.1 ps.

@@ -122,9 +122,10 @@ $(FREEZE_BUILD)/reports/changed_nets.png: $(FREEZE_BUILD)/final/sdfec.def $(FREE
 
 freeze-picture: $(FREEZE_BUILD)/reports/changed_nets.png
 
-# the project's own checks on 2.2, as on 2.1, with the used spares counted as used
+# the project's own checks on 2.2, as on 2.1, with the used spares counted as used; each runs
+# whatever an earlier one gives, since the Liberty match of 2.2 is a listed miss
 FREEZE_CHECK_BUILD := $(abspath build/checks-freeze)
-FREEZE_CHECKS = $(FREEZE_MAKE) CHECK_BUILD=$(FREEZE_CHECK_BUILD) CHECK_RTL_ROOT=$(abspath $(FREEZE_SOURCE)) \
+FREEZE_CHECKS = $(FREEZE_MAKE) -k CHECK_BUILD=$(FREEZE_CHECK_BUILD) CHECK_RTL_ROOT=$(abspath $(FREEZE_SOURCE)) \
   CHECK_CHAINS=$(SPARE_FLOW)/global/scan_chains.txt CHECK_START_DEF=$(SPARE_FLOW)/pdn/sdfec.def
 
 freeze-check-output-clock: spare-root

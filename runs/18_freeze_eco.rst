@@ -1,0 +1,111 @@
+Metal-only ECO of release 2.2 (FREEZE)
+======================================
+
+Run 16 is release 2.2, the FREEZE register made on the routed 2.1 layout of run 15 with 2.1's spare cells alone (``make freeze``, commit ea1852d, whose edit list and layout commit d768083 leaves as they are).
+The edit list is written by ``eco/freeze/edits.py`` from 2.1's synthesized and final netlists, 2.1's final DEF, its spare list and the slack of the candidate joins in 2.1's sign-off timing (``signoff run signoff/sdfec_1200_spare.toml --only slack``, its SS parasitics read by ``eco/freeze/slack.tcl``).
+The same edits on 2.1's synthesized netlist give the reference of sign-off's equivalence, which ``make equiv-freeze`` proves equal to the patched RTL (equivalent in 6 s).
+The layout stage (``eco/freeze/layout.mk``) applies the edits to 2.1's database, takes the wiring off the changed nets alone, routes them in a scratch session in which every other net is special, copies their new wiring back and checks the whole layout for DRC and antennas.
+Each layout took about 50 s, and the whole stage with the GDS and its layer comparison about 3.5 min.
+
+.. image:: img/freeze_changed_nets.png
+   :alt: the 85 changed and 2 released nets over the macros and the 41 spare cells that release 2.2 uses
+
+Drafts
+------
+
+The edit list went through the drafts below, each laid out and judged by the flow's final timing, which reads about 3 ps below the sign-off's at SS.
+
+.. table:: Drafts of the edit list, the flow's final timing at SS
+
+   ===== ================================================================== =============== ==============================
+   Draft Change                                                             Worst setup     Where
+   ===== ================================================================== =============== ==============================
+   1     each gate at the mean place of its connections                     -392.1 ps       FREEZE D, from s_axi_awaddr
+   2     groups of gates around the cells that each group serves            -392.1 ps       router left 4 violations at
+                                                                                            grid041 and grid022
+   3     grid041 and grid022 left out, write decode from nets within 30 um  -21.3 ps        FREEZE to LAST_STATUS (80 ps
+         of the write group                                                                 inter-clock uncertainty)
+   4     one buffer beside FREEZE, then one halfway                         -94.9 ps,       FREEZE to LAST_STATUS
+                                                                            -13.4 ps
+   5     FREEZE between the write ports and the LAST_STATUS terms, a chain  +0.9 ps         LAST_STATUS
+         of three repeaters, the hold term straight from the chain
+   6     the LAST_STATUS gates in their own group at grid022                router left 7   grid022
+                                                                            violations
+   7     read data bit 0 by its AND4x1 with a repeater (sign-off: 3 pins    router left 1   V6 over posterior macro 2
+         over the slew limit at the OAI22 86 um away before)                violation
+   8     two held nets released beside the V6 cut                           +21.1 ps        LAST_STATUS
+   9     the inverter of the beat placed by the event registers, undone     -45.1 ps        failure_event D, hd_ready
+   ===== ================================================================== =============== ==============================
+
+The write address reaches FREEZE from the ports with 1 ns of its 1.666 ns period gone, and FREEZE reaches the LAST_STATUS terms at the south edge, some 190 um away, in one clk cycle of 0.833 ns less 80 ps of inter-clock uncertainty, through x1 and x2 spares.
+The first drafts placed FREEZE by the write logic, and the path to LAST_STATUS then took 430 to 530 ps from the flop's clock to the far gate; placed 40% of the way (spare_grid037_01), with a buffer beside it and repeaters at 45% and 80%, both paths meet.
+The decode of 0x004 first took a term from an AND3 100 um east of the write group, whose wire then slowed both paths, so the write decode takes no net driven farther than 30 um from the group (``TERM_REACH``).
+At grid041 and grid022 the router could not close the M2 end-of-line spacing between a cluster's tie net, rerouted whole, and a gate output there, so the edit list leaves those clusters alone (``FREEZE_AVOID``).
+Over posterior macro 2 the new wire of ``_08836_`` found no legal V6 cut between two held nets, ``_08076_`` and ``_09928_``, which are routed again beside the changed nets (``FREEZE_RELEASED_NETS``).
+
+Sign-off
+--------
+
+``signoff run signoff/sdfec_1200_eco.toml -j 6 --record`` on the layout of ea1852d gave SIGNOFF OPEN with 29 checks passed and the frozen item for M1 open as a pending row.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 144 s
+   PASS  electrical   13 of 13 items passed, 239 s
+   PASS  slack        36 of 36 items passed, 244 s
+   PASS  goals        16 of 16 items passed
+   FAIL  frozen       6 of 7 items passed
+         fail layer/M1: 78 changes: _08836_ (VIA12 new at 135.027 33.525), ...
+   SIGNOFF OPEN sdfec_1200_eco (not signed off): 29 passed; open: frozen
+
+The frozen check counts every new VIA12 as a change of M1, and every spare input that the change connects is an M1 pin reached by a new V1 cut, so no metal-only change on this library can pass it.
+The merged shapes of M1, M1.PIN and V0 in the 2.2 GDS equal those of 2.1 (``eco/freeze/gds_compare.py``), and ``eco/freeze/compare.py`` finds no M1 wire changed, so the item stands in ``signoff/pending`` with a reason that starts with 'tool:'.
+An earlier draft failed the electrical check on three pins of the net of the AND4x1 ``_67140_``, up to 375 ps against 320 ps, which draft 7 mended.
+
+.. table:: Before and after, sign-off timing at SS on the sign-off's parasitics
+
+   ================================================= ============ ============
+   Figure                                            2.1 (run 15) 2.2 (run 16)
+   ================================================= ============ ============
+   setup at SS, func                                 +28.6 ps     +25.3 ps
+   hold at FF, func                                  +12.1 ps     +12.1 ps
+   cells added, removed, moved, resized              0            0
+   spare cells used                                  0            41 (2 flops)
+   nets rerouted                                     0            87
+   power in the workload                             127.2 mW     127.24 mW
+   ``_67510_/B``, hd_ready into the LAST_STATUS load +65.5 ps     +46.6 ps
+   ``codeword_event`` D, hd_ready through the beat   +102.1 ps    +46.3 ps
+   ``_68623_/B``, hd_ready into failure_event        +85.7 ps     +30.8 ps
+   ``_67142_/A1``, read data bit 0                   +181.6 ps    +58.1 ps
+   FREEZE D (``spare_grid037_01``)                                +50.5 ps
+   ================================================= ============ ============
+
+Changed layers
+--------------
+
+``eco/freeze/compare.py`` and ``eco/freeze/gds_compare.py`` on 2.1's and 2.2's DEF and GDS:
+
+.. code-block:: text
+
+   cells added 0, removed 0, moved 0, resized 0, re-oriented 0, status changed 0
+   special nets changed: no
+   nets: 39 added, 0 removed, 46 with changed connections
+   nets rerouted: 87
+   layers changed: M2 V1 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7
+
+The masks that the change re-spins are V1 to V6 and M2 to M7; M1, V0, the base layers, M8, M9 and the supply wiring are those of 2.1.
+
+Own checks
+----------
+
+``make freeze-checks`` passed every item but one: output register clock 234.6 ps, scan shift through 16 chains of 562 flops, no control output unknown after reset, utilization 46.5%, clock tree (SS clk 245 ps and 57 ps of skew, chain spread 6 ps), SLVT 8.3%, the spare items with 41 spares used and 1,591 untouched, abutment and two copies.
+The Liberty match fails on hd_ready setup (fall): the model is 25.1 ps at SS and 14.2 ps at TT more pessimistic than the flat timing, where the worst hd_ready path now ends at ``u_axi.failure_event`` through the spare gates ``spare_grid038_06`` and ``spare_grid038_04``.
+Placing that inverter by the event registers cost 45 ps of setup (draft 9, undone); the model writer's treatment of that path is not found, and the miss stands in ``signoff/pending``.
+
+DRC windows
+-----------
+
+The changed and released nets cross 51 of the 231 windows of 9.7 by 9.5 um (window = row x 33 + column, from the south-west corner, by the points of their wiring in the 2.2 DEF): 0, 12 to 16, 44 to 46, 76 to 79, 108 to 112, 114, 135, 136, 141 to 147, 168 to 170, 174, 176 to 180 and 198 to 211.
+The sign-off's draw of run 16 checked 47 windows (``scripts/drc_windows.py``), 10 of them among those 51: 12, 14, 46, 77, 79, 135, 176, 200, 209 and 211, with no judged violation.
+The other 41 windows that a changed net crosses have not been checked by the deck, because the sign-off draws its windows at random and a covering set of draws (about 35 minutes each on two cores) did not fit this run.
+In the layout stage the router's own check of the whole layout (``check_drc``) and the antenna check found no violation after the changed nets were routed.
