@@ -109,3 +109,23 @@ The changed and released nets cross 51 of the 231 windows of 9.7 by 9.5 um (wind
 The sign-off's draw of run 16 checked 47 windows (``scripts/drc_windows.py``), 10 of them among those 51: 12, 14, 46, 77, 79, 135, 176, 200, 209 and 211, with no judged violation.
 The other 41 windows that a changed net crosses have not been checked by the deck, because the sign-off draws its windows at random and a covering set of draws (about 35 minutes each on two cores) did not fit this run.
 In the layout stage the router's own check of the whole layout (``check_drc``) and the antenna check found no violation after the changed nets were routed.
+
+Release run
+-----------
+
+``make signoff`` ran from a clean clone of commit d768083 with an empty build folder, outside any other folder of the project, and took 67 min 45 s.
+It rebuilt the five releases and their views, ran the five sign-off configurations two at a time and then the own checks of every layout.
+
+.. code-block:: text
+
+   SIGNOFF PASS sdfec: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS sdfec_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS sdfec_1200: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS sdfec_1200_spare: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF OPEN sdfec_1200_eco (not signed off): 29 passed; open: frozen; not applicable: lock, antenna, levels, faults
+   PASS equiv freeze: equivalent in 5 s
+
+Every own check passed on 1.0, 1.1, 2.0 and 2.1, with ``make equiv-eco``.
+On 2.2 the output clock, floorplan and spare items (41 spares used, 1,591 untouched), scan shift, control outputs after reset, utilization, clock tree and SLVT share passed, and the Liberty match failed as listed, which stopped that make before the abutment and two-copy checks; on the layout of the same edit list, ``make freeze-checks`` of commit 30d2960, which keeps going past a failure, passed both (two copies setup +307.6 ps, hold +117.3 ps).
+The final DEFs of 2.0, 2.1 and 2.2 have the sha256 prefixes c0b702a570d0, b8eb90204df4 and 557e819d6a6c, the first two those of runs 10 and 15 and the third that of run 16, the committed views of all five releases equal the rebuilt ones, and the checkout stayed clean.
+``make signoff`` exits 1 because of the Liberty miss of 2.2.
