@@ -106,8 +106,26 @@ DRC windows
 -----------
 
 The changed and released nets cross 51 of the 231 windows of 9.7 by 9.5 um (window = row x 33 + column, from the south-west corner, by the points of their wiring in the 2.2 DEF): 0, 12 to 16, 44 to 46, 76 to 79, 108 to 112, 114, 135, 136, 141 to 147, 168 to 170, 174, 176 to 180 and 198 to 211.
-The sign-off's draw of run 16 checked 47 windows (``scripts/drc_windows.py``), 10 of them among those 51: 12, 14, 46, 77, 79, 135, 176, 200, 209 and 211, with no judged violation.
-The other 41 windows that a changed net crosses have not been checked by the deck, because the sign-off draws its windows at random and a covering set of draws (about 35 minutes each on two cores) did not fit this run.
+Each draw ran ``signoff run signoff/sdfec_1200_eco.toml --only drc --seed N -j 3 --out build/drc-freeze/sN`` on the layout of run 16, and ``scripts/drc_windows.py`` named its windows.
+Seeds 2 to 13 were run only until their window files were written, and seeds 2, 6, 7, 8, 9, 10 and 11 were then chosen by greedy cover of the 41 windows that the default draw left.
+
+.. table:: DRC draws on the GDS of run 16
+
+   =========== ======= === ============== ============================== ================= ==================
+   Draw        Windows New Checked in all Windows of changed nets, new   Judged violations Stock-rule markers
+   =========== ======= === ============== ============================== ================= ==================
+   1 (default) 47      47  47             10                             0                 33,096
+   --seed 6    47      35  82             13                             0                 33,356
+   --seed 2    47      22  104            9                              0                 34,958
+   --seed 10   47      15  119            5                              0                 34,187
+   --seed 7    47      12  131            3                              0                 34,432
+   --seed 11   47      9   140            2                              0                 33,994
+   --seed 8    47      5   145            1                              0                 34,823
+   --seed 9    47      6   151            1                              0                 34,029
+   =========== ======= === ============== ============================== ================= ==================
+
+The eight draws checked 44 of the 51 windows that a changed net crosses, with no judged violation.
+Windows 0, 76, 110, 141, 142, 143 and 198 were drawn by none of seeds 1 to 13 and have not been checked by the deck; 141 to 143 lie over posterior macros and 0 and 198 in the corners.
 In the layout stage the router's own check of the whole layout (``check_drc``) and the antenna check found no violation after the changed nets were routed.
 
 Release run
