@@ -30,7 +30,7 @@ flow-ci: $(FLOW_BUILD)/synth/cells.txt $(FLOW_BUILD)/place/cells.txt $(FLOW_BUIL
 
 # equivalence of the synthesized and the placed netlist to the RTL
 .PHONY: equiv ci ci-function ci-eco ci-early ci-grade ci-grade-early ci-spare-early ci-model ci-units ci-units-eco ci-units-grade \
-  ci-freeze ci-units-freeze
+  ci-freeze ci-units-freeze ci-freeze-model
 
 equiv: equiv-synth equiv-placed
 
@@ -53,7 +53,7 @@ endef
 # run on release 2.1, which is the grade's flow with the spare step added, so that they take in
 # the spare step and its checks as well
 ci: ci-function ci-eco ci-grade spare-flow-ci spare-checks-placed ci-spare-early equiv-spare-placed ci-model ci-units \
-  ci-units-eco ci-units-grade ci-freeze ci-units-freeze
+  ci-units-eco ci-units-grade ci-freeze ci-units-freeze ci-freeze-model
 
 ci-function:
 	$(call ci_signoff,--only $(CI_RELEASED_CHECKS),ci-function)
@@ -92,6 +92,10 @@ ci-freeze: freeze-source
 
 ci-units-freeze: freeze-source
 	env SIMULATOR="$(SIMULATOR)" UNIT_BUILD=$(abspath $(CHECK_BUILD))/units-freeze $(FREEZE_SOURCE)/tests/units/run.sh all
+
+# the step that sets 2.2's timing model to the timer's margins, on a small model and bad reports
+ci-freeze-model:
+	$(PYTHON) eco/freeze/test_model_fix.py
 
 ci-units-grade: grade-source
 	env SIMULATOR="$(SIMULATOR)" UNIT_BUILD=$(abspath $(CHECK_BUILD))/units-grade $(GRADE_SOURCE)/tests/units/run.sh all

@@ -160,6 +160,7 @@ Release 2.2
 
 Release 2.2 is release 2.1 with the FREEZE register at 0x004, made in the metal and via layers alone on the routed 2.1 layout.
 Its abstract and pin order (``views/2.2/``) equal those of 2.1 and 2.0 byte for byte, its Liberty views are written at the grade's clocks, and it takes the same slot in the row.
+In its Liberty views each input check is the timer's own margin at the tables' first point (``eco/freeze/model_fix.py``), since the model writer reads the long beat net of the change about 28 ps slower than the timer; they match flat timing within 3.4 ps at SS, 3.2 ps at TT and 2.0 ps at FF.
 
 Firmware that reads the statistics as one set writes 1 to FREEZE, reads CODEWORDS, FAILURES, ITERATIONS, FRAMING_ERRORS and LAST_STATUS in any order, and writes 0 to FREEZE.
 Every status beat and framing error while FREEZE is 1 is lost, so a ratio such as mean iterations per codeword is that of the codewords counted, and no read ever mixes two codewords.

@@ -98,9 +98,36 @@ The masks that the change re-spins are V1 to V6 and M2 to M7; M1, V0, the base l
 Own checks
 ----------
 
-``make freeze-checks`` passed every item but one: output register clock 234.6 ps, scan shift through 16 chains of 562 flops, no control output unknown after reset, utilization 46.5%, clock tree (SS clk 245 ps and 57 ps of skew, chain spread 6 ps), SLVT 8.3%, the spare items with 41 spares used and 1,591 untouched, abutment and two copies.
-The Liberty match fails on hd_ready setup (fall): the model is 25.1 ps at SS and 14.2 ps at TT more pessimistic than the flat timing, where the worst hd_ready path now ends at ``u_axi.failure_event`` through the spare gates ``spare_grid038_06`` and ``spare_grid038_04``.
-Placing that inverter by the event registers cost 45 ps of setup (draft 9, undone); the model writer's treatment of that path is not found, and the miss stands in ``signoff/pending``.
+``make freeze-checks`` on the layout of run 16 passed the output register clock (234.6 ps), scan shift through 16 chains of 562 flops, no control output unknown after reset, utilization 46.5%, clock tree (SS clk 245 ps and 57 ps of skew, chain spread 6 ps), SLVT 8.3%, the spare items with 41 spares used and 1,591 untouched, abutment and two copies.
+With the hand-off's own timing model the Liberty match failed, and with the model of the next section it passes.
+
+Liberty match
+-------------
+
+With the model as the hand-off writes it, the Liberty match failed on hd_ready setup: the model was 25.1 ps at SS and 14.2 ps at TT more pessimistic than the flat timing, while every other arc kept within 2 ps, as in 2.1.
+Two attempts were made.
+
+1. Draft 9 placed the beat's inverter ``spare_grid038_04`` by the event registers, to shorten the paths from hd_ready through it. It cost 45 ps of setup and was undone.
+2. The cause was looked for in the model writer's numbers. For an input check the writer takes, over the registers and clock gates that the port reaches, the worst of data arrival - clock latency + setup (hold: latency - arrival + hold), with no slew at the port or the clock.
+   The timer, asked for the same margins in the writer's session (``find_timing_paths`` per port, edge and check), gives the writer's first table point exactly for 2.1's hd_ready (setup 92.09 ps rise and 75.06 ps fall at SS), but 96.81 and 76.40 ps for 2.2's, where the writer has 124.35 and 103.86 ps.
+   Taking the D pin of ``u_axi.failure_event`` off its net in that session brought the writer to 110.18 ps, the next path through the same net (``codeword_event``, 82.06 ps in the timer) plus the same 28 ps.
+   Both paths cross ``freeze_beat``, the output of the 2x inverter ``spare_grid038_04``, with 19.7 fF of wire to two loads 40 um apart; the timer reads its driver at an effective load of 13.9 to 15.9 fF of 20.7 fF (``report_dcalc``), and OpenSTA 3.1.0 on the same netlist and SPEF gives 96.68 ps for the failure_event path, as the layout tool's timer does.
+   So the writer reads that net some 28 ps slower than both timers.
+   ``eco/freeze/model_margins.tcl`` now writes the timer's margin of every input port, clock, check and edge in the writer's own session, and ``eco/freeze/model_fix.py`` moves each table of the model whose first point differs from it by more than 0.05 ps by the difference (``make freeze-views``, folder ``build/freeze/model``).
+   Of the 1,960 input check tables, 39 moved at SS (hd_ready setup by -27.54 and -27.46 ps, the others the write-address ports by up to 2.08 ps, whose decode nets the ECO also rerouted), 34 at TT (largest -17.44 ps) and 25 at FF (largest -1.33 ps).
+   ``eco/freeze/test_model_fix.py`` (``make ci-freeze-model``) shows the step moving a table and failing on a short report, a missing margin, a margin with no table and a falling-edge check.
+
+The Liberty match then passed on views/2.2:
+
+.. code-block:: text
+
+   SS setup           worst  +3.41 ps at setup hd_ready rise (flat 710.07, Liberty 713.48)
+   TT setup           worst  +3.20 ps at setup hd_ready fall (flat 760.57, Liberty 763.77)
+   FF setup           worst  -2.03 ps at setup s_axi_wdata[1] fall (flat 1578.17, Liberty 1576.14)
+   PASS Liberty match: worst difference to flat timing, at most 10 ps, over 640 ports: SS 3.4 ps (setup hd_ready rise); TT 3.2 ps (setup hd_ready fall); FF 2.0 ps (setup s_axi_wdata[1] fall)
+
+The step moves a table as a whole, so at the slews of the match (the ports' BUFx2 drivers) the writer's slope remains, and hd_ready setup is now 3.4 ps optimistic at SS.
+The same two scripts on 2.1's model find its write-address tables up to 2.23 ps off the timer; 2.1's views are left as they were, inside the 10 ps limit.
 
 DRC windows
 -----------

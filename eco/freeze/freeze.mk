@@ -107,12 +107,41 @@ $(FREEZE_BUILD)/handoff/sdfec_spares.csv: $(FREEZE_BUILD)/final/sdfec.def $(SPAR
 	  --prefix $(SPARE_PREFIX) --release 2.2 --mark-used --out $@.new
 	@mv $@.new $@
 
-# hand-off views: the flow's rules on the 2.2 database, and the spare list
+# the timing model with each input check set to the margin that the timer itself finds: the model
+# writer reads freeze_beat, a long net behind a 2x inverter, up to 28 ps slower than the timer
+# (runs/18_freeze_eco.rst, "Liberty match"), so each table moves by the difference at its first point
+FREEZE_MODEL := $(FREEZE_BUILD)/model
+FREEZE_MODEL_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(FREEZE_MODEL)/sdfec_$(corner).lib)
+.PRECIOUS: $(FREEZE_MODEL)/stamps/margins_% $(FREEZE_MODEL)/margins_%.txt
+
+$(FREEZE_MODEL)/stamps/margins_%: FORCE
+	@test -f $(FREEZE_BUILD)/handoff/sdfec_$*.lib || { echo "no $(FREEZE_BUILD)/handoff/sdfec_$*.lib: make freeze-views"; exit 1; }
+	@$(STAMP) $@ $(FREEZE_BUILD)/final/sdfec.odb $(FREEZE_BUILD)/handoff/sdfec_$*.spef flow/handoff_model.sdc flow/corners.tcl \
+	  grade/constraints/sdfec_func.sdc $(SDC_FILES) eco/freeze/model_margins.tcl "tool=$(LAYOUT_VERSION)" "corner=$*"
+
+$(FREEZE_MODEL)/margins_%.txt: $(FREEZE_MODEL)/stamps/margins_%
+	$(call freeze_step,margins_$*,env MODEL_CORNER=$* MODEL_DB=$(FREEZE_FLOW)/final/sdfec.odb MODEL_SPEF=$(FREEZE_FLOW)/handoff/sdfec_$*.spef \
+	  MODEL_REPORT=$(abspath $@).new sh -c 'cd $(FREEZE_ROOT) && $(LAYOUT) $(CURDIR)/eco/freeze/model_margins.tcl')
+	@mv $@.new $@
+
+$(FREEZE_MODEL)/stamps/model_%: FORCE
+	@$(STAMP) $@ $(FREEZE_BUILD)/handoff/sdfec_$*.lib eco/freeze/model_fix.py
+.PRECIOUS: $(FREEZE_MODEL)/stamps/model_%
+
+$(FREEZE_MODEL)/sdfec_%.lib: $(FREEZE_MODEL)/stamps/model_% $(FREEZE_MODEL)/margins_%.txt
+	$(PYTHON) eco/freeze/model_fix.py --model $(FREEZE_BUILD)/handoff/sdfec_$*.lib --margins $(FREEZE_MODEL)/margins_$*.txt \
+	  --out $@.new --report $(FREEZE_MODEL)/fix_$*.txt
+	@mv $@.new $@
+
+# hand-off views: the flow's rules on the 2.2 database, the timing model with the timer's margins,
+# and the spare list
 freeze-views: freeze
 	$(MAKE) --no-print-directory $(FREEZE_BUILD)/handoff/sdfec_spares.csv
 	$(FREEZE_MAKE) $(subst $(FLOW_BUILD)/,$(FREEZE_FLOW)/,$(HANDOFF_BUILT))
+	$(MAKE) --no-print-directory $(FREEZE_MODEL_LIBS)
 	@mkdir -p $(FREEZE_VIEWS)
-	for view in $(notdir $(HANDOFF_VIEWS)) sdfec_spares.csv; do cp $(FREEZE_BUILD)/handoff/$$view $(FREEZE_VIEWS)/; done
+	for view in $(filter-out %.lib,$(notdir $(HANDOFF_VIEWS))) sdfec_spares.csv; do cp $(FREEZE_BUILD)/handoff/$$view $(FREEZE_VIEWS)/; done
+	cp $(FREEZE_MODEL_LIBS) $(FREEZE_VIEWS)/
 
 # the changed nets over the routed layout
 $(FREEZE_BUILD)/reports/changed_nets.png: $(FREEZE_BUILD)/final/sdfec.def $(FREEZE_BUILD)/eco/changed_nets.txt eco/freeze/picture.tcl
@@ -150,7 +179,7 @@ freeze-checks: freeze-check-output-clock freeze-check-floorplan $(FREEZE_CHECK_B
 	  CHECK_CLOCK_DB=$(FREEZE_FLOW)/final/sdfec.odb CHECK_CLOCK_SPEF=$(FREEZE_FLOW)/final/sdfec.spef \
 	  CHECK_CELLS_DEF=$(FREEZE_FLOW)/final/sdfec.def LIBERTY_VIEWS=$(abspath $(FREEZE_VIEWS)) \
 	  LIBERTY_NETLIST=$(FREEZE_FLOW)/handoff/sdfec.v LIBERTY_PARASITICS=$(FREEZE_FLOW)/handoff \
-	  PAIR_BUILD=$(abspath build/pair-freeze) PAIR_VIEWS=$(FREEZE_FLOW)/handoff PAIR_GDS=$(FREEZE_FLOW)/final/sdfec.gds \
+	  PAIR_BUILD=$(abspath build/pair-freeze) PAIR_VIEWS=$(FREEZE_FLOW)/handoff PAIR_LIBERTY=$(abspath $(FREEZE_MODEL))/sdfec_{corner}.lib PAIR_GDS=$(FREEZE_FLOW)/final/sdfec.gds \
 	  PAIR_DEF=$(FREEZE_FLOW)/final/sdfec.def PAIR_NETLIST=$(FREEZE_FLOW)/final/sdfec.v \
 	  checks
 
