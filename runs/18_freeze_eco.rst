@@ -61,6 +61,7 @@ Sign-off
 The frozen check counts every new VIA12 as a change of M1, and every spare input that the change connects is an M1 pin reached by a new V1 cut, so no metal-only change on this library can pass it.
 The merged shapes of M1, M1.PIN and V0 in the 2.2 GDS equal those of 2.1 (``eco/freeze/gds_compare.py``), and ``eco/freeze/compare.py`` finds no M1 wire changed, so the item stands in ``signoff/pending`` with a reason that starts with 'tool:'.
 An earlier draft failed the electrical check on three pins of the net of the AND4x1 ``_67140_``, up to 375 ps against 320 ps, which draft 7 mended.
+With the timing models of the section Liberty match (commit 1e5aa48), ``signoff run signoff/sdfec_1200_eco.toml -j 8`` with signoff 1.6d on the same layout gave SIGNOFF OPEN again, 30 checks passed (the lock check runs in the project's folder) and the frozen item open, whose M1 item now counts 82 new VIA12 cuts; the rebuilt check passed 6 of 6 on the new views, and the record check 21 of 21.
 
 .. table:: Before and after, sign-off timing at SS on the sign-off's parasitics
 
@@ -132,9 +133,11 @@ The same two scripts on 2.1's model find its write-address tables up to 2.23 ps 
 DRC windows
 -----------
 
-The changed and released nets cross 51 of the 231 windows of 9.7 by 9.5 um (window = row x 33 + column, from the south-west corner, by the points of their wiring in the 2.2 DEF): 0, 12 to 16, 44 to 46, 76 to 79, 108 to 112, 114, 135, 136, 141 to 147, 168 to 170, 174, 176 to 180 and 198 to 211.
-Each draw ran ``signoff run signoff/sdfec_1200_eco.toml --only drc --seed N -j 3 --out build/drc-freeze/sN`` on the layout of run 16, and ``scripts/drc_windows.py`` named its windows.
-Seeds 2 to 13 were run only until their window files were written, and seeds 2, 6, 7, 8, 9, 10 and 11 were then chosen by greedy cover of the 41 windows that the default draw left.
+The changed and released nets cross 50 of the 231 windows of 9.7 by 9.5 um (window = row x 33 + column, from the south-west corner): 12 to 16, 44 to 46, 76 to 79, 108 to 112, 114, 135, 136, 141 to 147, 168 to 170, 174, 176 to 180 and 198 to 211.
+``eco/freeze/net_windows.py`` finds them from the points of the nets' wiring in the 2.2 DEF (``--def build/freeze/final/sdfec.def --nets build/freeze/eco/changed_nets.txt --die 321.41 66.42``), and fails on a point outside the die (seen with ``--die 100 66.42``).
+An earlier count of 51 took the offsets of the DEF's RECT patches for places and so put in window 0, which no changed net reaches.
+Each draw ran ``signoff run signoff/sdfec_1200_eco.toml --only drc --seed N -j 3 --out build/drc-freeze/sN`` on the layout of run 16, and ``scripts/drc_windows.py`` named its windows; the default draw is that of the whole sign-off run on the views of commit 1e5aa48, which drew the same 47 windows as that of run 16.
+Seeds 2 to 90 were run only until their window files were written, and seeds 6, 2, 10, 7, 11, 8 and 9, then 23, 40, 29, 14 and 50, were chosen by greedy cover of the windows of the changed nets that the draws before had left.
 
 .. table:: DRC draws on the GDS of run 16
 
@@ -149,16 +152,21 @@ Seeds 2 to 13 were run only until their window files were written, and seeds 2, 
    --seed 11   47      9   140            2                              0                 33,994
    --seed 8    47      5   145            1                              0                 34,823
    --seed 9    47      6   151            1                              0                 34,029
+   --seed 23   47      5   156            2 (110, 143)                   0                 33,693
+   --seed 40   47      4   160            1 (76)                         0                 32,142
+   --seed 29   47      5   165            1 (141)                        0                 33,163
+   --seed 14   47      5   170            1 (142)                        0                 34,943
+   --seed 50   47      3   173            1 (198)                        0                 33,811
    =========== ======= === ============== ============================== ================= ==================
 
-The eight draws checked 44 of the 51 windows that a changed net crosses, with no judged violation.
-Windows 0, 76, 110, 141, 142, 143 and 198 were drawn by none of seeds 1 to 13 and have not been checked by the deck; 141 to 143 lie over posterior macros and 0 and 198 in the corners.
+The thirteen draws checked all 50 windows that a changed net crosses, and 173 of the die's 231, with no judged violation.
+Of seeds 1 to 90, only 50, 66, 69 and 80 draw window 198, in the north-west corner, and none of seeds 14 to 90 draws windows 0, 1, 33 or 34, in the south-west corner; the draw favours windows with many cells.
 In the layout stage the router's own check of the whole layout (``check_drc``) and the antenna check found no violation after the changed nets were routed.
 
 Release run
 -----------
 
-``make signoff`` ran from a clean clone of commit d768083 with an empty build folder, outside any other folder of the project, and took 67 min 45 s.
+``make signoff`` ran from a clean clone of commit 1e5aa48 with an empty build folder and an empty home, outside any other folder of the project, and took 68 min 37 s with exit 0.
 It rebuilt the five releases and their views, ran the five sign-off configurations two at a time and then the own checks of every layout.
 
 .. code-block:: text
@@ -168,9 +176,11 @@ It rebuilt the five releases and their views, ran the five sign-off configuratio
    SIGNOFF PASS sdfec_1200: 30 passed; not applicable: lock, antenna, levels, faults
    SIGNOFF PASS sdfec_1200_spare: 30 passed; not applicable: lock, antenna, levels, faults
    SIGNOFF OPEN sdfec_1200_eco (not signed off): 29 passed; open: frozen; not applicable: lock, antenna, levels, faults
+   PASS Liberty match: worst difference to flat timing, at most 10 ps, over 640 ports: SS 3.4 ps (setup hd_ready rise); TT 3.2 ps (setup hd_ready fall); FF 2.0 ps (setup s_axi_wdata[1] fall)
+   PASS pair timing: 21 chain bits at an offset of +0 ps, liberty setup +307.6 ps (iterations[6] at SS), hold +117.3 ps (estimate[3] at FF); ...
    PASS equiv freeze: equivalent in 5 s
 
-Every own check passed on 1.0, 1.1, 2.0 and 2.1, with ``make equiv-eco``.
-On 2.2 the output clock, floorplan and spare items (41 spares used, 1,591 untouched), scan shift, control outputs after reset, utilization, clock tree and SLVT share passed, and the Liberty match failed as listed, which stopped that make before the abutment and two-copy checks; on the layout of the same edit list, ``make freeze-checks`` of commit 30d2960, which keeps going past a failure, passed both (two copies setup +307.6 ps, hold +117.3 ps).
+Every own check passed on all five layouts, with ``make equiv-eco`` and ``make equiv-freeze``.
+On 2.2 these are the output clock (234.6 ps), the floorplan and spare items (41 spares used, 1,591 untouched), scan shift through 16 chains of 562 flops, control outputs after reset, utilization 46.5%, clock tree (SS clk 245 ps, 57 ps of skew, chain spread 6 ps), SLVT share 8.3%, the Liberty match, abutment and two copies.
 The final DEFs of 2.0, 2.1 and 2.2 have the sha256 prefixes c0b702a570d0, b8eb90204df4 and 557e819d6a6c, the first two those of runs 10 and 15 and the third that of run 16, the committed views of all five releases equal the rebuilt ones, and the checkout stayed clean.
-``make signoff`` exits 1 because of the Liberty miss of 2.2.
+The run before, of commit d768083 (67 min 45 s), gave the same verdicts and DEFs with the Liberty match of 2.2 failing on the writer's own model.
