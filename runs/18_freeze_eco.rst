@@ -112,7 +112,7 @@ Two attempts were made.
 2. The cause was looked for in the model writer's numbers. For an input check the writer takes, over the registers and clock gates that the port reaches, the worst of data arrival - clock latency + setup (hold: latency - arrival + hold), with no slew at the port or the clock.
    The timer, asked for the same margins in the writer's session (``find_timing_paths`` per port, edge and check), gives the writer's first table point exactly for 2.1's hd_ready (setup 92.09 ps rise and 75.06 ps fall at SS), but 96.81 and 76.40 ps for 2.2's, where the writer has 124.35 and 103.86 ps.
    Taking the D pin of ``u_axi.failure_event`` off its net in that session brought the writer to 110.18 ps, the next path through the same net (``codeword_event``, 82.06 ps in the timer) plus the same 28 ps.
-   Both paths cross ``freeze_beat``, the output of the 2x inverter ``spare_grid038_04``, with 19.7 fF of wire to two loads 40 um apart; the timer reads its driver at an effective load of 13.9 to 15.9 fF of 20.7 fF (``report_dcalc``), and OpenSTA 3.1.0 on the same netlist and SPEF gives 96.68 ps for the failure_event path, as the layout tool's timer does.
+   Both paths cross ``freeze_beat``, the output of the 2x inverter ``spare_grid038_04``, with 19.7 fF of wire to two loads 41 and 57 um from it (Manhattan); the timer reads its driver at an effective load of 13.9 to 15.9 fF of 20.7 fF (``report_dcalc``), and OpenSTA 3.1.0 on the same netlist and SPEF gives 96.68 ps for the failure_event path, as the layout tool's timer does.
    So the writer reads that net some 28 ps slower than both timers.
    ``eco/freeze/model_margins.tcl`` now writes the timer's margin of every input port, clock, check and edge in the writer's own session, and ``eco/freeze/model_fix.py`` moves each table of the model whose first point differs from it by more than 0.05 ps by the difference (``make freeze-views``, folder ``build/freeze/model``).
    Of the 1,960 input check tables, 39 moved at SS (hd_ready setup by -27.54 and -27.46 ps, the others the write-address ports by up to 2.08 ps, whose decode nets the ECO also rerouted), 34 at TT (largest -17.44 ps) and 25 at FF (largest -1.33 ps).
