@@ -12,6 +12,7 @@ include scripts/liberty.mk
 include grade/grade.mk
 include spare/spare.mk
 include eco/freeze/freeze.mk
+include lp/lp.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 

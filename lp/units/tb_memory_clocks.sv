@@ -334,6 +334,8 @@ module tb_memory_clocks;
     lost_checked = 0;
     hold_check = 1'b0;
     close_gate = $test$plusargs("close_gate");
+    // a posterior write enable stuck at 1 at the macro, which only an open gate lets through
+    if ($test$plusargs("write_enable_stuck")) force u_post.u_macro.wen_in = 1'b1;
     pin_name = '{"u_post.u_macro.rclk", "u_post.u_macro.wclk", "u_edge.u_macro.rclk",
       "u_edge.u_macro.wclk", "u_check.u_macro.clk"};
     for (int p = 0; p < PINS; p++) begin
