@@ -112,7 +112,7 @@ lp: lp-root
 $(LP_BUILD)/handoff/sdfec_spares.csv: $(LP_BUILD)/final/sdfec.def $(LP_BUILD)/global/scan_chains.txt spare/spare_list.py
 	@mkdir -p $(@D)
 	$(PYTHON) spare/spare_list.py --def $< $(LEF_ARGUMENTS) --chains $(LP_BUILD)/global/scan_chains.txt \
-	  --prefix $(SPARE_PREFIX) --out $@.new
+	  --prefix $(SPARE_PREFIX) --release 3.0 --out $@.new
 	@mv $@.new $@
 
 lp-list: lp $(LP_BUILD)/handoff/sdfec_spares.csv

@@ -69,10 +69,13 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
 
 # gates onto the tree
 # 2.1 hangs each macro's clock buffer MACRO_CLOCK_LEVELS levels above the nearest register leaf,
-# so that the macro is clocked about one buffer ahead of the registers that drive it. The gates
-# hang MACRO_GATE_LEVELS levels up.
+# so that the macro is clocked about one buffer ahead of the registers that drive it. Gate and
+# buffer take the place of that one buffer, so the gates hang MACRO_GATE_LEVELS levels up. A net
+# that high is a trunk net, and the gates' wires on it put the registers below it up to 30 ps
+# later, so the gates of each such net get a branch buffer of their own, placed at the trunk
+# net's driver and fed from that driver's input, which drives their wires in its place.
 set leaves [open_leaves clk]
-set report [open $build/cts/macro_gates.txt w]
+set groups {}
 dict for {macro gate_clocks} $gates_by_macro {
   lassign [[lindex $gate_clocks 0] getAvgXY] found x y
   set best ""
@@ -93,11 +96,32 @@ dict for {macro gate_clocks} $gates_by_macro {
     set parent [[[$upper getInst] findITerm A] getNet]
     incr level
   }
-  foreach iterm $gate_clocks {
-    $iterm connect $parent
-    puts $report [format "%s %s %s %d" [$macro getName] [[$iterm getInst] getName] [$parent getName] $level]
+  dict lappend groups $parent {*}$gate_clocks
+  puts [format "%s: %d gates at %s, %d levels above the leaf" [$macro getName] [llength $gate_clocks] [$parent getName] $level]
+}
+
+set report [open $build/cts/macro_gates.txt w]
+dict for {net gate_clocks} $groups {
+  set trunk [$net getFirstOutput]
+  set source $net
+  if {$trunk ne "NULL" && [string match {BUF*} [[[$trunk getInst] getMaster] getName]]} {
+    set source [[[$trunk getInst] findITerm A] getNet]
   }
-  puts [format "%s: %d gates on %s, %d levels above the leaf" [$macro getName] [llength $gate_clocks] [$parent getName] $level]
+  foreach iterm $gate_clocks {
+    $iterm connect $source
+  }
+  set driver [$source getName]
+  if {$source ne $net} {
+    lassign [[$trunk getInst] getLocation] x y
+    set branch [insert_buffer -buffer_cell [[[$trunk getInst] getMaster] getName] -load_pins [timing_pins $gate_clocks] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name macro_gate_branch \
+      -net_name macro_gate_branch]
+    set driver [get_full_name $branch]
+  }
+  foreach iterm $gate_clocks {
+    puts $report [format "%s behind %s, from %s in place of %s" [[$iterm getInst] getName] $driver [$source getName] [$net getName]]
+  }
+  puts [format "%d gates behind %s" [llength $gate_clocks] $driver]
 }
 set_dont_touch $gate_cells
 estimate_parasitics -placement
