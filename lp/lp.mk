@@ -15,7 +15,11 @@ LP_OWN := $(filter-out %/__pycache__,$(wildcard grade/constraints/* grade/flow/*
 # 2.1's macro buffer
 export MACRO_GATE_BUFFER := BUFx12f_ASAP7_75t_L
 export MACRO_GATE_LEVELS := 3
-LP_GATE_SETTINGS = "gates=$(MACRO_GATE_BUFFER) $(MACRO_GATE_LEVELS)"
+LP_GATE_SETTINGS = "gates=$(MACRO_GATE_BUFFER) $(MACRO_GATE_LEVELS) $(SPARE_TOP_UP_MARGIN)"
+
+# clusters added after the timing-driven placement keep every register this much (um) inside the
+# reach, for the moves of legalization and repair
+export SPARE_TOP_UP_MARGIN := 1
 
 # the setup repair on the routed layout: its target in ps, which allows for the 7 ps by which
 # sign-off's extraction read the worst path below the flow's in the first routed layout, and its moves
@@ -27,7 +31,7 @@ LP_MAKE = $(MAKE) --no-print-directory -C $(LP_ROOT) GRADE_INNER=1 SPARE_INNER=1
 ifdef LP_INNER
 
 $(FLOW_BUILD)/stamps/gates: FORCE
-	@$(STAMP) $@ flow/macro_gates.tcl $(LP_GATE_SETTINGS)
+	@$(STAMP) $@ flow/macro_gates.tcl flow/spare_top_up.tcl $(LP_GATE_SETTINGS)
 
 $(FLOW_BUILD)/global/sdfec.odb: $(FLOW_BUILD)/stamps/gates
 

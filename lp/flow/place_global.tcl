@@ -24,17 +24,24 @@ foreach region [lrange $regions 2 end] {
   odb::dbRegion_destroy $region
 }
 
-# release 2.1: spare clusters among the first placement's registers, held before the second
+# release 3.0: each memory clock gate and its buffer beside the macro clock pin they drive
+source flow/macro_gates.tcl
+global_connect
+
+# release 2.1: spare clusters among the first placement's registers, held before the second; the
+# clusters and the trial placement see the gates as fixed cells
 set ::env(SPARE_LIST) $build/global/spares.txt
 set ::env(SPARE_TRIAL) $build/global/spare_trial
 source flow/spare_cells.tcl
 global_connect
 
-# release 3.0: each memory clock gate and its buffer beside the macro clock pin they drive
-source flow/macro_gates.tcl
-global_connect
-
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
+
+# the global placement leaves registers over macros and their halos, from where legalization moves
+# them up to 19 um, so the spare reach is judged on legal places
+detailed_placement
+source flow/spare_top_up.tcl
+global_connect
 
 set scan_chain_file $build/global/scan_chains.txt
 source flow/scan_stitch.tcl
