@@ -54,3 +54,10 @@ equiv-spare-placed: spare-netlist-placed
 
 equiv-freeze: freeze-source freeze-reference
 	env EQUIV_FILES=$(FREEZE_SOURCE)/files.f $(EQUIV) $(EQUIV_BUILD)/freeze $(FREEZE_BUILD)/synth/sdfec.v
+
+# the placed netlist of release 3.0, spare cells and memory clock gates in, against 3.0's patched RTL
+.PHONY: equiv-lp-placed
+
+equiv-lp-placed: lp-netlist-placed
+	env EQUIV_FILES=$(LP_SOURCE)/files.f $(EQUIV) $(EQUIV_BUILD)/lp_placed $(LP_CHECK_BUILD)/netlist/placed.v \
+	  --remove-port scan_out --constant scan_en=0
