@@ -14,7 +14,9 @@ ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[\w$\[\].]+)\s*=\s*(\\\S+\s|[\w$\[\]
 FLAVOR = re.compile(r"_ASAP7_75t_(L|SL)\b")
 
 # what each cell on a chain passes on, and whether it inverts
-PASSING = {"SDFH": ("SI", "QN", True), "BUF": ("A", "Y", False), "INV": ("A", "Y", True)}
+PASSING = {
+    "SDFH": ("SI", "QN", True), "BUF": ("A", "Y", False), "INV": ("A", "Y", True), "CKINVDC": ("A", "Y", True)
+}
 
 
 def plain(name):
