@@ -15,7 +15,8 @@ LP_OWN := $(filter-out %/__pycache__,$(wildcard grade/constraints/* grade/flow/*
 # 2.1's macro buffer
 export MACRO_GATE_BUFFER := BUFx12f_ASAP7_75t_L
 export MACRO_GATE_LEVELS := 3
-LP_GATE_SETTINGS = "gates=$(MACRO_GATE_BUFFER) $(MACRO_GATE_LEVELS) $(SPARE_TOP_UP_MARGIN)"
+export MACRO_GATE_BRANCH_BUFFER := BUFx4f_ASAP7_75t_L
+LP_GATE_SETTINGS = "gates=$(MACRO_GATE_BUFFER) $(MACRO_GATE_LEVELS) $(MACRO_GATE_BRANCH_BUFFER) $(SPARE_TOP_UP_MARGIN)"
 
 # clusters added after the timing-driven placement keep every register this much (um) inside the
 # reach, for the moves of legalization and repair
@@ -183,3 +184,25 @@ lp-units-test: lp-source
 	done
 
 endif
+
+# the figures that compare 3.0 with 2.1: named paths at placement, the clock arrival at each macro
+# pin and the hold buffers in front of the macro inputs in the final layouts
+LP_RECORDS := $(LP_FLOW)/reports/records
+LP_MACROS := --macro fakeregfile_64x64 --macro fakeregfile_128x64 --macro fakeram7_64x256
+
+define lp_record_layout
+	cd $(1) && env PATHS_DB=$(2)/place/sdfec.odb PATHS_OUT=$(LP_RECORDS)/paths_$(3).tsv \
+	  $(LAYOUT) $(CURDIR)/lp/named_paths.tcl > $(LP_RECORDS)/paths_$(3).log 2>&1 || { tail -n 20 $(LP_RECORDS)/paths_$(3).log; exit 1; }
+	cd $(1) && env CLOCKS_DB=$(2)/final/sdfec.odb CLOCKS_SPEF=$(2)/final/sdfec.spef CLOCKS_OUT=$(LP_RECORDS)/clocks_$(3).tsv \
+	  $(LAYOUT) $(CURDIR)/lp/macro_clocks.tcl > $(LP_RECORDS)/clocks_$(3).log 2>&1 || { tail -n 20 $(LP_RECORDS)/clocks_$(3).log; exit 1; }
+	$(PYTHON) lp/hold_buffers.py --netlist $(2)/final/sdfec.v $(LP_MACROS) > $(LP_RECORDS)/hold_$(3).txt
+endef
+
+.PHONY: lp-records
+
+lp-records: lp spare
+	@mkdir -p $(LP_RECORDS)
+	$(call lp_record_layout,$(SPARE_ROOT),$(SPARE_FLOW),2.1)
+	$(call lp_record_layout,$(LP_ROOT),$(LP_FLOW),3.0)
+	paste $(LP_RECORDS)/paths_2.1.tsv $(LP_RECORDS)/paths_3.0.tsv | cut -f 1,2,6 | column -t
+	tail -n 1 $(LP_RECORDS)/hold_2.1.txt $(LP_RECORDS)/hold_3.0.txt

@@ -73,7 +73,8 @@ clock_tree_synthesis -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT
 # buffer take the place of that one buffer, so the gates hang MACRO_GATE_LEVELS levels up. A net
 # that high is a trunk net, and the gates' wires on it put the registers below it up to 30 ps
 # later, so the gates of each such net get a branch buffer of their own, placed at the trunk
-# net's driver and fed from that driver's input, which drives their wires in its place.
+# net's driver and fed from that driver's input, which drives their wires in its place. Its
+# master is smaller than the trunk's, whose own would clock the macros about 20 ps before 2.1's.
 set leaves [open_leaves clk]
 set groups {}
 dict for {macro gate_clocks} $gates_by_macro {
@@ -113,7 +114,7 @@ dict for {net gate_clocks} $groups {
   set driver [$source getName]
   if {$source ne $net} {
     lassign [[$trunk getInst] getLocation] x y
-    set branch [insert_buffer -buffer_cell [[[$trunk getInst] getMaster] getName] -load_pins [timing_pins $gate_clocks] \
+    set branch [insert_buffer -buffer_cell $::env(MACRO_GATE_BRANCH_BUFFER) -load_pins [timing_pins $gate_clocks] \
       -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] -buffer_name macro_gate_branch \
       -net_name macro_gate_branch]
     set driver [get_full_name $branch]
