@@ -31,7 +31,7 @@ flow-ci: $(FLOW_BUILD)/synth/cells.txt $(FLOW_BUILD)/place/cells.txt $(FLOW_BUIL
 
 # equivalence of the synthesized and the placed netlist to the RTL
 .PHONY: equiv ci ci-function ci-eco ci-early ci-grade ci-grade-early ci-spare-early ci-model ci-units ci-units-eco ci-units-grade \
-  ci-freeze ci-units-freeze ci-freeze-model
+  ci-freeze ci-units-freeze ci-freeze-model ci-lp ci-lp-early
 
 equiv: equiv-synth equiv-placed
 
@@ -51,10 +51,11 @@ endef
 
 # releases 1.0 and 1.1 keep their benches, and the grade has the bench, mutants and coverage. The
 # flow through placement with its checks, the early sign-off and equivalence of the placed netlist
-# run on release 2.1, which is the grade's flow with the spare step added, so that they take in
-# the spare step and its checks as well
-ci: ci-function ci-eco ci-grade spare-flow-ci spare-checks-placed ci-spare-early equiv-spare-placed ci-model ci-units \
-  ci-units-eco ci-units-grade ci-freeze ci-units-freeze ci-freeze-model
+# run on release 3.0, the grade's next base: its flow is 2.1's with the spare step and adds the
+# memory clock gates, and 2.1's layout is frozen, so that a change of the flow is seen where it
+# still builds a layout
+ci: ci-function ci-eco ci-grade ci-lp lp-flow-ci lp-checks-placed ci-lp-early equiv-lp-placed ci-model ci-units \
+  ci-units-eco ci-units-grade ci-freeze ci-units-freeze ci-freeze-model lp-units-test
 
 ci-function:
 	$(call ci_signoff,--only $(CI_RELEASED_CHECKS),ci-function)
@@ -75,6 +76,13 @@ ci-grade-early: grade-place
 
 ci-spare-early: spare-place
 	$(call ci_signoff,--early $(SPARE_BUILD)/place/sdfec.def,ci-spare-early,signoff/sdfec_1200_spare.toml)
+
+# the locked 2.2 bench, mutants and coverage on the RTL of 3.0
+ci-lp: lp-source
+	$(call ci_signoff,--only $(CI_GRADE_CHECKS),ci-lp,signoff/sdfec_1200_lp.toml)
+
+ci-lp-early: lp-place
+	$(call ci_signoff,--early $(LP_BUILD)/place/sdfec.def,ci-lp-early,signoff/sdfec_1200_lp.toml)
 
 ci-model:
 	$(PYTHON) -m model.selftest
@@ -117,16 +125,16 @@ gds: $(FLOW_BUILD)/final/sdfec.gds
 
 handoff: $(HANDOFF_BUILT) $(HANDOFF_VIEWS)
 
-# the sign-off verdicts of 1.0, 1.1, the 1.2 GHz grade, its spare-cell release 2.1 and the metal-only
-# change 2.2, two at a
-# time with a log each, then the project's own checks of what they do not measure. A sign-off run
-# holds up to about 10 GB, and four at once ran this 47 GB machine out of memory.
-SIGNOFF_CONFIGURATIONS := sdfec sdfec_eco sdfec_1200 sdfec_1200_spare sdfec_1200_eco
+# the sign-off verdicts of 1.0, 1.1, the 1.2 GHz grade, its spare-cell release 2.1, the metal-only
+# change 2.2 and the gated memory clocks of 3.0, two at a time with a log each, then the project's
+# own checks of what they do not measure. A sign-off run holds up to about 10 GB, and four at once
+# ran this 47 GB machine out of memory.
+SIGNOFF_CONFIGURATIONS := sdfec sdfec_eco sdfec_1200 sdfec_1200_spare sdfec_1200_eco sdfec_1200_lp
 SIGNOFF_PARALLEL := 2
 SIGNOFF_CORES := 6
 SIGNOFF_LOGS := build/signoff-logs
 
-signoff: final gds handoff eco eco-views grade grade-views spare spare-views freeze-views
+signoff: final gds handoff eco eco-views grade grade-views spare spare-views freeze-views lp lp-views
 	failed=0; pids=; running=0; mkdir -p $(SIGNOFF_LOGS); \
 	for name in $(SIGNOFF_CONFIGURATIONS); do \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$name.txt 2>&1 & pids="$$pids $$!"; \
@@ -144,4 +152,6 @@ signoff: final gds handoff eco eco-views grade grade-views spare spare-views fre
 	$(MAKE) spare-checks || failed=1; \
 	$(MAKE) freeze-checks || failed=1; \
 	$(MAKE) equiv-freeze || failed=1; \
+	$(MAKE) lp-checks || failed=1; \
+	$(MAKE) lp-units-test || failed=1; \
 	exit $$failed
