@@ -392,3 +392,10 @@ After a core reset the counters read 0, and with FREEZE set they stay 0 through 
    FREEZE read and write at one edge            the read returns the value before the write
    counter or LAST_STATUS read while frozen     the frozen value, stable from edge c + 2 after the freeze write at c
    ============================================ ===================================================================
+
+Release 3.0
+-----------
+
+Release 3.0 has the ports, clocks, reset rules, register map and cycle figures of release 2.2, FREEZE at 0x004 included, and the pins, pin order and outline of 2.1 and 2.2.
+It is a new base layer, in which FREEZE is part of the RTL and every spare cell is unused, and the clock pin of each memory port is gated by that port's own enable (``plan.rst``, section Gated memory clocks).
+The gates change no port, no register and no cycle count, so firmware written for 2.2 runs on 3.0 unchanged.

@@ -56,6 +56,25 @@ sdfec_1200_eco,setup_slack_ns,0.025312
 sdfec_1200_eco,synth_cells,37945
 sdfec_1200_eco,timed_endpoints,38336
 sdfec_1200_eco,wire_length_um,515099
+sdfec_1200_lp,bench_chain_cycles,2
+sdfec_1200_lp,bench_codeword_cycles,517
+sdfec_1200_lp,bench_iteration_cycles,151
+sdfec_1200_lp,bench_swap_cycles,20
+sdfec_1200_lp,bench_workload_from_ns,169
+sdfec_1200_lp,bench_workload_to_ns,11498
+sdfec_1200_lp,cell_area_um2,7517.75
+sdfec_1200_lp,core_area_um2,20431.6
+sdfec_1200_lp,die_area_um2,21347.9
+sdfec_1200_lp,excepted_endpoints,8
+sdfec_1200_lp,exceptions,4
+sdfec_1200_lp,hold_slack_ns,0.007324
+sdfec_1200_lp,max_delays_ns,0.5
+sdfec_1200_lp,period_ns,0.833
+sdfec_1200_lp,power_mw,109.803
+sdfec_1200_lp,setup_slack_ns,0.011031
+sdfec_1200_lp,synth_cells,37886
+sdfec_1200_lp,timed_endpoints,38430
+sdfec_1200_lp,wire_length_um,519357
 sdfec_1200_spare,bench_chain_cycles,2
 sdfec_1200_spare,bench_codeword_cycles,517
 sdfec_1200_spare,bench_iteration_cycles,151
