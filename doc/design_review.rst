@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 Each finding below was shown with a failing case, and the plan was changed where a fix is given.
-Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, findings 17 and 18 from the LAST_STATUS change of release 1.1, findings 19 and 20 from a reading of release 1.1, findings G1 to G3 from the review of the plan of the 1.2 GHz grade (release 2.0), findings S1 to S5 from the review of the spare-cell plan (release 2.1), and findings E1 to E5 from the review of the plan of the metal-only change (release 2.2).
+Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, findings 17 and 18 from the LAST_STATUS change of release 1.1, findings 19 and 20 from a reading of release 1.1, findings G1 to G3 from the review of the plan of the 1.2 GHz grade (release 2.0), findings S1 to S5 from the review of the spare-cell plan (release 2.1), findings E1 to E5 from the review of the plan of the metal-only change (release 2.2), and findings P1 to P4 from the review of the plan of the gated memory clocks (release 3.0).
 The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), model test, own check or sign-off run that covers each finding.
 
 .. table:: Findings
@@ -148,4 +148,20 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
    E5  dont_touch on every spare gate, tie cell and low      the edit procs clear dont_touch on the cells   make freeze-layout, spare use item
        tie net stops the first disconnect of a tie           and tie nets that they take and set it again   of the floorplan and scan check
        net                                                   at the end
+   P1  An ICGx1 cannot drive a macro clock pin of   high     each gate drives its pin through a BUFx12f,    sign-off electrical and clocks on
+       25 fF, so its 370 ps transition at SS breaks          placed beside the pin with the gate; the gate  sdfec_1200_lp (run 19), the clock
+       the slew limit and the macros clock about             enables are judged after the clock tree        tree check (insertion 247 ps, skew
+       190 ps late                                                                                          55 ps at SS)
+   P2  Behind gates the clock step finds no macro   medium   the clock step finds the gates through the     the clock step's count (19 gated
+       pin on clk, so the macros lose their early            macro pins, takes them off clk and hangs them  pins), the arrival and hold-buffer
+       clock and need more hold buffers                      three levels up on branch buffers              tables of runs/19_lp_layout.rst,
+                                                                                                            sign-off hold at FF
+   P3  A mutant that holds a gate open changes no   medium   listed as a power-only survivor; a gate that   mutant check of sdfec_1200_lp,
+       port, and the sign-off's mutant runs do not           closes on an access fails the data checks,     tb/README.rst, unit bench
+       execute the wrappers' assertions                      and the wrappers assert open gates in every    tb_memory_clocks with its two
+                                                             bench run                                      faults (make lp-units-test)
+   P4  An access can fall at the first edge of a    low      the memory gates open on the core reset        bench run reset_core on the 3.0
+       core reset, so a gate closed in reset drops           through the wrapper's reset input              RTL (with the access assertions)
+       it                                                                                                   and its synthesized and final
+                                                                                                            netlists (run 19)
    === ============================================ ======== ============================================== ==================================

@@ -532,3 +532,148 @@ The tie nets of the clusters that give cells are routed anew as a whole.
 Where the router could not close a spacing rule against held wires, two held nets over posterior macro 2 are routed again beside the changed ones (``FREEZE_RELEASED_NETS``), and clusters grid041 and grid022, where it could not close the M2 end-of-line spacing at the cluster, are left unused (``FREEZE_AVOID``).
 The change re-spins V1 to V6 and M2 to M7; M1, V0, the base layers, M8, M9 and the supply wiring are unchanged (``runs/18_freeze_eco.rst``).
 At sign-off (run 16) setup at SS has +25.3 ps and hold at FF +12.1 ps.
+
+Gated memory clocks (release 3.0)
+---------------------------------
+
+Release 3.0 is the grade's next base layer.
+Its RTL is the grade's with the FREEZE change of 2.2 and ``lp/memory_clocks.patch``, applied by make to copies in ``build/lp/src``, so the inputs of releases 1.0 to 2.2 stay as they were.
+Ports, registers, clocks, constraints, budgets, outline, pins and pin order are those of 2.2 (``interface.rst``, Release 3.0), and the layout is built in full from synthesis by 2.1's flow, spare step included, with the files of ``lp/flow/`` in place of the flow's files of the same name (``make lp``, folder ``build/lp``).
+It is signed off as ``sdfec_1200_lp`` with the grade's limits and a workload power of at most 112 mW.
+
+Power
+~~~~~
+
+In 2.1 the ten macros take 95.2 mW of the 127.2 mW workload power.
+Their Liberty views charge 1.345 pJ on each edge of each of the 19 clock pins whether or not the port is enabled, so each pin costs about 3.2 mW at 1.2 GHz, 61 mW in all, and 32 mW is the specification's analysis figure for the macros' arrays.
+Each macro clock pin of 3.0 is therefore gated by its own port's enable.
+
+.. table:: Workload power at TT by the sign-off's breakdown, 2.1 (``build/signoff-spare-power``, the layout of run 15) and 3.0 (run 19)
+
+   ====================== ========= ========= =========
+   Part                   2.1       3.0       Change
+   ====================== ========= ========= =========
+   macros                 95.17 mW  76.78 mW  -18.39 mW
+   clock tree             5.62 mW   5.56 mW   -0.07 mW
+   registers              12.81 mW  12.86 mW  +0.04 mW
+   logic                  13.63 mW  14.61 mW  +0.98 mW
+   total                  127.24 mW 109.80 mW -17.43 mW
+   leakage (in the above) 1.34 mW   1.37 mW   +0.03 mW
+   ====================== ========= ========= =========
+
+In the workload the codewords follow each other 517 cycles apart with about 3.3 iterations each, and an iteration reads each column twice and writes it once.
+The saving of each gate is its port's idle share of the clock-pin power.
+
+.. table:: Port duty and the saving of each gate, estimated from the RTL's enables and taken from the sign-off's power of each macro (runs 15 and 19)
+
+   ================ ========== ========================= ======== ========= =========
+   Port             Clock pins Busy cycles per codeword  Busy     Estimated Measured
+   ================ ========== ========================= ======== ========= =========
+   posterior write  8 wclk     about 261                 50%      12.8 mW   13.73 mW
+   check memory     1 clk      about 105                 20%      2.6 mW    2.58 mW
+   edge-sign write  1 wclk     about 237                 46%      1.7 mW    2.08 mW
+   edge-sign read   1 rclk     about 470                 91%      0.3 mW
+   posterior read   8 rclk     open while decoding       100%     none      none
+   ================ ========== ========================= ======== ========= =========
+
+The measured figure of the edge-sign memory is that of both its ports.
+The posterior read gates save nothing while codewords follow each other, because their term is the decoder's busy state, but with no traffic every gate is closed and the macros' clock-pin power falls from 61 mW to nearly nothing.
+The logic rises by about 1 mW, for the gates, their buffers and the extra hold and repair buffers.
+
+Gates
+~~~~~
+
+Each macro clock pin has its own gate, inside the memory's wrapper and behind the ``clock_gate`` wrapper, so the gate's enable is sampled at the same clk edge as the port's own enable and the gate opens exactly for the edge at which the macro samples an access.
+
+.. table:: Terms of the memory clock gates
+
+   ====================== ================= ====================================== ===================================================
+   Pin                    Gate              Term                                   Reason
+   ====================== ================= ====================================== ===================================================
+   posterior wclk (8)     ``u_write_gate``  the port's write enable                registered in the controller
+   posterior rclk (8)     ``u_read_gate``   ``post_read_open``, registered:        the read enables are selected in the cycle before
+                                            decoding, reading out or a codeword    the read by the egress credit (the hd_ready path)
+                                            waiting to start                       and the stop decision, the grade's worst paths
+   edge-sign wclk         ``u_write_gate``  the write enable                       registered in the controller
+   edge-sign rclk         ``u_read_gate``   the read enable                        from the controller's edge count
+   check memory clk       ``u_gate``        the memory's enable                    from the controller's edge count
+   ====================== ================= ====================================== ===================================================
+
+A gate may open in a cycle with no access and never closes in a cycle with one.
+Every gate also opens in a core reset, through the wrapper's reset input, because an access can still fall at the first edge of a core reset (design review, finding P4), and in scan shift, through scan_en.
+Each wrapper asserts in every bench run that every access falls in a cycle in which its gate is open.
+A mutant that only holds a gate open changes power and no port, so it survives the bench and is listed with that reason (finding P3, ``tb/README.rst``).
+
+Clock structure at the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro clock pin loads 25 fF, and the gate's ICGx1 cannot be resized, so each gate drives its pin through a BUFx12f, the class of buffer that 2.1 gives each macro (finding P1).
+``lp/flow/macro_gates.tcl`` finds each gate from its macro's clock pin, inserts the buffer and places gate and buffer in one row beside the pin, outside the macro's halo, held there (FIRM, dont_touch).
+It runs before the spare step, so the clusters and the spare step's trial placement work round the gates.
+
+The clock step (``lp/flow/cts.tcl``) finds the gates through the macro pins, takes their clock pins off clk while the tree is built, and reports the count of gated macro pins (19), failing when it finds none (finding P2).
+2.1 hangs each macro's buffer two levels above the nearest register leaf, so each macro clocks about one buffer ahead of the registers that drive it.
+Gate and buffer take the place of that buffer, so the gates hang three levels above the leaf, on the tree's trunk nets.
+The gates' wires on a trunk net put the registers below it up to 30 ps later, and the output registers then missed their clock limit, so the gates of each trunk net hang on a branch buffer of their own.
+It is placed at the trunk net's driver and fed from that driver's input, and it is a BUFx4f, because a BUFx12f as in the trunk clocked the macros 20 to 35 ps before 2.1's at SS.
+
+.. table:: Branch buffers of the memory clock gates (run 19)
+
+   ============================= ==================================== =====
+   Branch                        Gates                                Count
+   ============================= ==================================== =====
+   ``macro_gate_branch6427``     posterior macros 0 to 4              10
+   ``macro_gate_branch6429``     posterior macros 5 to 7, edge-sign   8
+   ``macro_gate_branch6431``     check memory                         1
+   ============================= ==================================== =====
+
+.. table:: Clock arrival at the macro pins against the mean register of clk, final layouts of 2.1 and 3.0 (``make lp-records``)
+
+   ==================== ============ ============ ============ ============
+   Macro                2.1 SS       3.0 SS       2.1 FF       3.0 FF
+   ==================== ============ ============ ============ ============
+   posterior 0          -13.8 ps     +18.1 ps     -3.3 ps      +5.6 ps     
+   posterior 1          +6.3 ps      +16.3 ps     +3.2 ps      +3.8 ps     
+   posterior 2          +5.0 ps      +13.6 ps     +1.8 ps      +0.9 ps     
+   posterior 3          +5.7 ps      +9.9 ps      +2.5 ps      -3.0 ps     
+   posterior 4          -8.1 ps      +11.5 ps     -6.0 ps      -1.1 ps     
+   posterior 5          -7.0 ps      +7.4 ps      -3.0 ps      +3.9 ps     
+   posterior 6          -8.5 ps      +6.0 ps      -4.5 ps      +2.4 ps     
+   posterior 7          -11.4 ps     +2.8 ps      -7.5 ps      -1.1 ps     
+   check memory         -33.6 ps     -37.7 ps     -14.3 ps     -23.4 ps    
+   edge-sign            -10.5 ps     -3.5 ps      -6.7 ps      -8.1 ps
+   ==================== ============ ============ ============ ============
+
+At FF, where hold is judged, every macro is within 9 ps of its arrival in 2.1. At SS the posterior macros come 4 to 32 ps later than in 2.1 (14 ps on average), the edge-sign macro 7 ps later and the check memory 4 ps earlier.
+The final layout has 447 hold buffers at the macros' inputs against 225 in 2.1, nearly all on the posterior write data, and the count hardly follows the macros' arrival: with the macros 20 to 35 ps earlier it was 415, and with them one trunk stage later 634 (``runs/19_lp_layout.rst``).
+
+Placement and repair
+~~~~~~~~~~~~~~~~~~~~
+
+The spare step of 2.1 places its clusters from a trial of the timing-driven placement, and the clusters and gates then move some registers away from the places of the trial.
+In 3.0 this left 12 registers beyond the 11 um reach, up to 14.8 um away, so ``lp/flow/spare_top_up.tcl`` adds clusters after the timing-driven placement, legalized, for every register beyond 10 um of a cluster.
+The layout has 146 clusters (2.1 has 136), and the farthest register is 10.0 um from one.
+
+The grade's flow repairs setup at global route, where 3.0's first routed layouts missed by 10 to 32 ps.
+``lp/flow/fill.tcl`` therefore repairs setup once more on the routed layout, from a fresh extraction, with cell sizing, swaps and buffer removal only, to a target of 12 ps, then reroutes the changed nets and checks DRC and antennas before the fill.
+
+The stop path and the hd_ready paths were judged against 2.1 on each layout by ``lp/named_paths.tcl`` (``make lp-records``).
+
+.. table:: Named paths at SS, setup slack on the placed database (ideal clocks) and on the flow's final parasitics (run 19)
+
+   ================= ============ ============ ============ ============
+   Path              2.1 placed   3.0 placed   2.1 final    3.0 final
+   ================= ============ ============ ============ ============
+   hd_ready          74.1 ps      77.6 ps      28.6 ps      22.8 ps
+   stop to reads     155.0 ps     85.6 ps      93.6 ps      66.1 ps
+   edge-sign reads   468.5 ps     495.7 ps     336.0 ps     337.4 ps
+   gate enables      none         257.7 ps     none         115.3 ps
+   ================= ============ ============ ============ ============
+
+The hd_ready paths keep 2.1's slack within 6 ps.
+The stop path does not: in 3.0's netlist the read enable of the posterior macros has one logic level more (8 against 7) and about 100 ps more cell delay at placement, and the last inverter drives the long wire to the macro pin, so it keeps 85.6 ps at placement against 155.0 ps and 66.1 ps in the final layout against 93.6 ps.
+It stays above the sign-off's worst path, but it is listed as open in the README.
+The gate enables are the port enables' own registers or the registered read term, so they keep over 100 ps of slack after routing.
+
+At sign-off (run 19) setup at SS has +11.0 ps, hold at FF +7.3 ps, and the workload takes 109.80 mW against the goal of 112 mW.
+The layout has 50,226 cells, 12.9% of them SLVT, against 48,388 and 8.3% in 2.1, because the routed repair of 3.0 and its extra hold buffers take more and faster cells.
