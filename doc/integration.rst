@@ -176,6 +176,42 @@ The sign-off's frozen check counts each new VIA12 as a change of M1, which the G
 The other 1,591 spare cells, 134 of the 136 flops among them, are untouched and on their tie nets, so a further fix can use them as the list gives.
 The clusters grid055 and grid057 by the AXI write ports have few gates left, and a fix there reaches farther.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new base layer of the grade, with the function of 2.2 and the memory clocks gated.
+Its abstract and pin order (``views/3.0/``) equal those of 2.1 byte for byte, which equal those of 2.0 and 1.0, its Liberty views are written at the grade's clocks, and it drops into the slot of 1.0 to 2.2 in the row without change to the row's floorplan or abutment.
+Firmware for 2.2 runs on it unchanged.
+``views/3.0/sdfec_spares.csv`` is its spare list, in the format of 2.1's, with every spare unused; its 146 clusters stand in other places than 2.1's, so a fix drawn up for 2.1 must be placed again from this list.
+
+.. table:: Two copies of release 3.0 (``make lp-checks``), with those of 2.1 in brackets
+
+   =================================== ===================================================
+   Figure                              Release 3.0 (2.1)
+   =================================== ===================================================
+   chain setup at SS, Liberty          +361.2 ps, iterations[4] (+307.3 ps)
+   chain hold at FF, Liberty           +109.1 ps, depth[2] (+117.6 ps)
+   east clk after the west copy's      at most 109.0 ps (117.6 ps)
+   east clk before the west copy's     at most 361.2 ps (307.3 ps)
+   flat against Liberty                within 1.8 ps
+   views against flat timing of a copy 2.2, 2.8 and 2.6 ps at SS, TT and FF (2.2, 1.7, 1.9)
+   abutment                            21 of 21 chain pins, rows, rails and straps as in 1.0
+   =================================== ===================================================
+
+.. table:: Workload power and supply current at TT (0.7 V), sign-off of run 19 and of 2.1's layout
+
+   ======================= ============== ==============
+   Figure                  Release 3.0    Release 2.1
+   ======================= ============== ==============
+   power in the workload   109.8 mW       127.2 mW
+   current on VDD and VSS  about 157 mA   about 182 mA
+   static drop, VDD        1.25%          1.53%
+   static drop, VSS        1.11%          1.42%
+   ======================= ============== ==============
+
+A top whose mesh serves 2.1 or 2.0 therefore serves 3.0 with margin, and one sized for 1.0 (about 158 mA a copy) sees about the same current.
+With no traffic every memory gate is closed, so the clock-pin power of the 19 macro pins, about 61 mW in 2.1 at any load, falls to nearly nothing; the idle power was not simulated, and like every macro figure it rests on the macros' typical-only Liberty views.
+
 Resets
 ------
 

@@ -27,6 +27,9 @@ The records of runs that decided something are in this folder.
    14  c8e67c9 sign-off  +24.2 ps 0         +12.2 ps 0        0       48,348 21,348  ``16_spare_layout.rst``
    15  22d3f95 sign-off  +28.6 ps 0         +12.1 ps 0        0       48,388 21,348  ``16_spare_layout.rst``
    16  ea1852d ECO       +25.3 ps 0         +12.1 ps 0        0       48,388 21,348  ``18_freeze_eco.rst``
+   17  b78eb7d sign-off  +16.4 ps 0         +8.2 ps  0        0       49,370 21,348  ``19_lp_layout.rst``
+   18  6b4b1c9 sign-off  +11.5 ps 0         +7.9 ps  0        0       49,583 21,348  ``19_lp_layout.rst``
+   19  de17cc4 sign-off  +11.0 ps 0         +7.3 ps  0        0       50,226 21,348  ``19_lp_layout.rst``
    === ======= ========= ======== ========= ======== ======== ======= ====== ======= ==============================
 
 Cells are placed standard cells without taps, fill or macros.
@@ -39,11 +42,12 @@ Runs 11 to 15 are release 2.1, the grade with spare cells, timed as the grade.
 Runs 11 to 13 are placements of drafts of the spare step before commit c8e67c9, judged by the distance from each register to the nearest cluster, not timed and not routed.
 Run 14 failed the sign-off's electrical check on one net of the scan enable tree, and run 15 is release 2.1, signed off by ``signoff run signoff/sdfec_1200_spare.toml --record``; placed cells include the 1,632 spare cells.
 Run 16 is release 2.2, the metal-only ECO of ``make freeze`` on the routed database of run 15, with the same cells in the same places, signed off by ``signoff run signoff/sdfec_1200_eco.toml --record`` (SIGNOFF OPEN on the frozen M1 item only, which ``signoff/pending`` lists); its drafts are in ``18_freeze_eco.rst``.
-The figures of the last whole sign-off of each configuration are in ``signoff.csv``, written by ``signoff run --record``, under the names sdfec (1.0), sdfec_eco (1.1), sdfec_1200 (2.0), sdfec_1200_spare (2.1) and sdfec_1200_eco (2.2).
+The figures of the last whole sign-off of each configuration are in ``signoff.csv``, written by ``signoff run --record``, under the names sdfec (1.0), sdfec_eco (1.1), sdfec_1200 (2.0), sdfec_1200_spare (2.1), sdfec_1200_eco (2.2) and sdfec_1200_lp (3.0).
+Runs 17 to 19 are release 3.0, laid out by ``make lp`` and signed off by ``signoff run signoff/sdfec_1200_lp.toml``, run 19 with ``--record``; their hold figure is the worst over the three corners, which was at SS, and the trials between them, which were not signed off, are described in ``19_lp_layout.rst``.
 
 The other records are not runs of the flow.
-``05_mutant_draws.rst`` records the mutant draws with seeds 1 to 3, ``07_timing_paths.rst`` the worst paths of run 5, ``08_handoff_views.rst`` the hand-off views and the two abutted copies, ``09_drc_draws.rst`` the DRC deck over further windows of run 5, ``12_drc_windows_1_1.rst`` the DRC deck over the windows of run 6, ``15_drc_windows_2_0.rst`` the DRC deck over the windows of run 10, and ``17_drc_windows_2_1.rst`` the DRC deck over the windows of run 15.
+``05_mutant_draws.rst`` records the mutant draws with seeds 1 to 3, ``07_timing_paths.rst`` the worst paths of run 5, ``08_handoff_views.rst`` the hand-off views and the two abutted copies, ``09_drc_draws.rst`` the DRC deck over further windows of run 5, ``12_drc_windows_1_1.rst`` the DRC deck over the windows of run 6, ``15_drc_windows_2_0.rst`` the DRC deck over the windows of run 10, ``17_drc_windows_2_1.rst`` the DRC deck over the windows of run 15, and ``20_drc_windows_3_0.rst`` the DRC deck over the windows of run 19.
 Run 5 was timed, checked and recorded by ``signoff run signoff/sdfec.toml -D flow=build/flow3 -j 6 --record`` on a build of the committed flow, which gave SIGNOFF PASS with 29 checks passed.
 ``img/freeze_changed_nets.png`` shows the nets that run 16 routed anew, with the macros and the spare cells that it used, written by ``eco/freeze/picture.tcl`` (``make freeze-picture``).
-``img/routed_spare.png`` is the routed layout of run 15 and ``img/spare_clusters.png`` its spare clusters alone, written by ``spare/picture.tcl`` (``make spare-picture``). ``img/routed_grade.png`` is the routed layout of run 10, and ``img/routed_eco.png`` the routed layout of run 6 from ``flow/picture.tcl``, and ``img/eco_patch.png`` shows its patch cells alone, written by ``eco/picture.tcl`` (``PICTURE_DEF=build/eco/final/sdfec.def``, ``PICTURE_PNG``, ``PICTURE_RESOLUTION=0.25``, with OpenROAD offscreen).
+``img/routed_lp.png`` is the routed layout of run 19, written by ``flow/picture.tcl`` in ``make lp``. ``img/routed_spare.png`` is the routed layout of run 15 and ``img/spare_clusters.png`` its spare clusters alone, written by ``spare/picture.tcl`` (``make spare-picture``). ``img/routed_grade.png`` is the routed layout of run 10, and ``img/routed_eco.png`` the routed layout of run 6 from ``flow/picture.tcl``, and ``img/eco_patch.png`` shows its patch cells alone, written by ``eco/picture.tcl`` (``PICTURE_DEF=build/eco/final/sdfec.def``, ``PICTURE_PNG``, ``PICTURE_RESOLUTION=0.25``, with OpenROAD offscreen).
 The other pictures in ``img/`` are written by ``flow/picture.tcl`` (``make final`` writes ``reports/routed.png``), and ``doc/layout.png`` is the placed layout of run 5 from the same script at 0.25 um a pixel, halved.
