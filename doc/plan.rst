@@ -645,7 +645,7 @@ It is placed at the trunk net's driver and fed from that driver's input, and it 
    ==================== ============ ============ ============ ============
 
 At FF, where hold is judged, every macro is within 9 ps of its arrival in 2.1. At SS the posterior macros come 4 to 32 ps later than in 2.1 (14 ps on average), the edge-sign macro 7 ps later and the check memory 4 ps earlier.
-The final layout has 447 hold buffers at the macros' inputs against 225 in 2.1, nearly all on the posterior write data, and the count hardly follows the macros' arrival: with the macros 20 to 35 ps earlier it was 415, and with them one trunk stage later 634 (``runs/19_lp_layout.rst``).
+The final layout has 447 hold buffers at the macros' inputs against 225 in 2.1, nearly all on the posterior write data, and the count hardly follows the macros' arrival: with the macros 20 to 35 ps earlier it was 415, and with them one trunk stage later 634. Part of the cause is that the branch buffers leave the tree at its root, so the timer credits less of the macro's clock path as common with the write-data registers' (``runs/19_lp_layout.rst``).
 
 Placement and repair
 ~~~~~~~~~~~~~~~~~~~~
@@ -675,5 +675,5 @@ The stop path does not: in 3.0's netlist the read enable of the posterior macros
 It stays above the sign-off's worst path, but it is listed as open in the README.
 The gate enables are the port enables' own registers or the registered read term, so they keep over 100 ps of slack after routing.
 
-At sign-off (run 19) setup at SS has +11.0 ps, hold at FF +7.3 ps, and the workload takes 109.80 mW against the goal of 112 mW.
+At sign-off (run 19) setup at SS has +11.0 ps, hold +7.3 ps at SS and +9.2 ps at FF, and the workload takes 109.80 mW against the goal of 112 mW.
 The layout has 50,226 cells, 12.9% of them SLVT, against 48,388 and 8.3% in 2.1, because the routed repair of 3.0 and its extra hold buffers take more and faster cells.

@@ -193,8 +193,12 @@ LP_MACROS := --macro fakeregfile_64x64 --macro fakeregfile_128x64 --macro fakera
 define lp_record_layout
 	cd $(1) && env PATHS_DB=$(2)/place/sdfec.odb PATHS_OUT=$(LP_RECORDS)/paths_$(3).tsv \
 	  $(LAYOUT) $(CURDIR)/lp/named_paths.tcl > $(LP_RECORDS)/paths_$(3).log 2>&1 || { tail -n 20 $(LP_RECORDS)/paths_$(3).log; exit 1; }
-	cd $(1) && env CLOCKS_DB=$(2)/final/sdfec.odb CLOCKS_SPEF=$(2)/final/sdfec.spef CLOCKS_OUT=$(LP_RECORDS)/clocks_$(3).tsv \
-	  $(LAYOUT) $(CURDIR)/lp/macro_clocks.tcl > $(LP_RECORDS)/clocks_$(3).log 2>&1 || { tail -n 20 $(LP_RECORDS)/clocks_$(3).log; exit 1; }
+	for corner in SS FF; do \
+	  cd $(1) && env CLOCKS_DB=$(2)/final/sdfec.odb CLOCKS_SPEF=$(2)/final/sdfec.spef CLOCKS_CORNER=$$corner \
+	    CLOCKS_OUT=$(LP_RECORDS)/clocks_$(3)_$$corner.tsv $(LAYOUT) $(CURDIR)/lp/macro_clocks.tcl > $(LP_RECORDS)/clocks_$(3)_$$corner.log 2>&1 \
+	    || { tail -n 20 $(LP_RECORDS)/clocks_$(3)_$$corner.log; exit 1; }; \
+	  cd $(CURDIR); \
+	done
 	$(PYTHON) lp/hold_buffers.py --netlist $(2)/final/sdfec.v $(LP_MACROS) > $(LP_RECORDS)/hold_$(3).txt
 endef
 

@@ -1,4 +1,5 @@
-set corners {slow SS fast FF}
+# one corner a session, since with two loaded the fast corner takes some of the slow delays
+set corners [dict get {SS {slow SS} FF {fast FF}} $::env(CLOCKS_CORNER)]
 source flow/corners.tcl
 source flow/clock_tools.tcl
 set_thread_count 4

@@ -92,8 +92,16 @@ In run 19 the three branch buffers sit at the driver of the trunk nets that they
    run 19 (B4)           447   372                      see above
    ===================== ===== ======================== ===================
 
-The count is about twice 2.1's whatever the macros' arrival, and almost all of it is on the posterior write data.
-Its cause was not found, and it is listed as open.
+The count is about twice 2.1's whatever the macros' arrival, and almost all of it is on the posterior write data, which the output registers of the reverse shifter launch from behind their own clock gate.
+A report of the worst hold path into posterior macro 5's write data at FF, with the fast corner alone loaded, shows part of the cause::
+
+   2.1   u_rev.data_out[359] clocked at 117.9 ps, wclk at 139.4 ps (late), clock reconvergence pessimism -8.4 ps
+   3.0   u_rev.data_out[375] clocked at 117.0 ps, wclk at 148.8 ps (late), clock reconvergence pessimism -4.5 ps
+
+In 2.1 the macro's buffer hangs below clkbuf_leaf_1_clk, which also clocks the shifter's clock gate, so the timer credits that buffer as common to both paths.
+In 3.0 the gates' branch buffer takes the root buffer's output, because gate and buffer add a stage that the branch must make up, so 117 ps of the macro's clock path lie outside the shared part, against 79 ps in 2.1.
+With the macro also clocked later against these registers, each write-data bit needs about 10 ps more hold at FF than in 2.1.
+Run 18 (B2), with the posterior macros 5 to 21 ps earlier at FF than run 19, still had 415 buffers, so the arrival alone does not explain the count, and the rest of the cause was not found.
 
 Placement and spare reach
 -------------------------
@@ -154,5 +162,5 @@ Not done
 --------
 
 - The stop path keeps 66.1 ps at the final layout against 93.6 ps in 2.1.
-- The hold buffers at the macro inputs are about twice 2.1's, for a cause not found.
+- The hold buffers at the macro inputs are about twice 2.1's, of which the shorter shared clock path explains only part.
 - At SS the posterior macros are clocked 4 to 32 ps later than in 2.1; at FF every macro is within 9 ps of 2.1.
