@@ -158,6 +158,29 @@ Its worst setup path is llr_last into ``u_ctrl.post_write_enable[5]`` at SS, and
 The own checks of ``make lp-checks`` all passed: output clock 229.7 ps (limit 260), spare reach 10.0 um, scan shift of 16 chains, control outputs known, utilization 46.5% at the floorplan, clock tree at SS 247 ps insertion and 55 ps skew with the chain within 3 ps, SLVT 12.9%, Liberty within 2.8 ps of flat timing, abutment, and two copies timed across the chain (+361.2 ps setup, +109.1 ps hold).
 The routed layout is ``img/routed_lp.png``.
 
+Release run
+-----------
+
+``make signoff`` from a clean clone of commit 8eccbcf, with an empty build folder and an empty home, took 77 min 11 s and ended with exit 0:
+
+.. table:: Verdicts of the release run
+
+   ===================================== ==================================================
+   Configuration                         Verdict
+   ===================================== ==================================================
+   ``signoff/sdfec.toml`` (1.0)          SIGNOFF PASS, 29 passed
+   ``signoff/sdfec_eco.toml`` (1.1)      SIGNOFF PASS, 30 passed
+   ``signoff/sdfec_1200.toml`` (2.0)     SIGNOFF PASS, 30 passed
+   ``signoff/sdfec_1200_spare.toml``     SIGNOFF PASS, 30 passed
+   (2.1)
+   ``signoff/sdfec_1200_eco.toml`` (2.2) SIGNOFF OPEN, 29 passed, frozen open (``signoff/pending``)
+   ``signoff/sdfec_1200_lp.toml`` (3.0)  SIGNOFF PASS, 30 passed, run record 21 of 21
+   ===================================== ==================================================
+
+The lock check is not applicable in a clone outside the project's own folder, and ``signoff lock`` passes in it.
+Every own check passed on all six layouts, with ``make equiv-eco``, ``make equiv-freeze`` and ``make lp-units-test``.
+The final DEFs of 2.0, 2.1 and 2.2 have the sha256 prefixes c0b702a570d0, b8eb90204df4 and 557e819d6a6c, those of runs 10, 15 and 16, and that of 3.0 db8d15141b8f, that of run 19; the committed views of all six releases equal the rebuilt ones, and the checkout stayed clean.
+
 Not done
 --------
 
