@@ -129,6 +129,45 @@ The placement is the same in runs 18 and 19.
 The stop path to the posterior read enables has 8 logic levels in 3.0's netlist against 7 in 2.1's, 555 ps of cell delay against 455, and its last inverter drives the 14 fF wire to the macro pin with a 221 ps transition at placement.
 It keeps positive slack but does not hold 2.1's within a few picoseconds, and this is listed as open.
 
+The worst path into each unit on the placed databases of 2.1 and of runs 18 and 19, by ``scripts/unit_paths.tcl`` (``make spare-units`` and ``make lp-units``), at SS with ideal clocks:
+
+.. table:: Worst setup slack into each unit at placement
+
+   ==================== ========== ========== =========
+   Unit                 2.1        3.0        Change
+   ==================== ========== ========== =========
+   governor             +32.0 ps   +4.4 ps    -27.6
+   egress ingress       +19.1 ps   +70.1 ps   +51.0
+   syndrome             +6.6 ps    +57.0 ps   +50.4
+   reverse shifter      +15.8 ps   +44.7 ps   +28.9
+   forward shifter      +45.7 ps   +93.3 ps   +47.6
+   check lanes          -48.3 ps   -19.0 ps   +29.3
+   controller           +58.8 ps   +103.5 ps  +44.7
+   check memory         +140.2 ps  +160.5 ps  +20.3
+   edge memory          +286.8 ps  +284.0 ps  -2.8
+   posterior memories   +155.0 ps  +85.6 ps   -69.4
+   chain                +39.1 ps   +55.4 ps   +16.3
+   axi                  +115.3 ps  +158.6 ps  +43.3
+   outputs              +253.3 ps  +271.5 ps  +18.2
+   ==================== ========== ========== =========
+
+Every unit but the governor, the edge-sign memory and the posterior memories gained. The posterior memories' row is the stop path above, and the governor's worst path at placement runs from the syndrome's row_valid through 16 levels, against 11 in 2.1; after routing, neither is among the sign-off's worst paths.
+
+.. table:: Worst slack at the macro pins on the flow's final parasitics, setup at SS and hold at FF, one corner a session
+
+   ====================== ========== ========== ========== ==========
+   Pins                   2.1 setup  3.0 setup  2.1 hold   3.0 hold
+   ====================== ========== ========== ========== ==========
+   posterior inputs       +93.6 ps   +66.1 ps   +16.7 ps   +12.8 ps
+   posterior outputs      +449.7 ps  +409.4 ps  +155.9 ps  +156.8 ps
+   edge-sign inputs       +116.1 ps  +74.3 ps   +15.2 ps   +23.1 ps
+   edge-sign outputs      +255.3 ps  +185.1 ps  +162.6 ps  +154.3 ps
+   check memory inputs    +38.1 ps   +57.6 ps   +17.6 ps   +25.7 ps
+   check memory outputs   +528.6 ps  +521.2 ps  +154.3 ps  +141.2 ps
+   ====================== ========== ========== ========== ==========
+
+The global-route congestion map (``img/congestion_lp.png``) has the pattern of 2.1's, densest in the channels between the posterior macros at mid-height and along the macros' north and south edges, with no overflow.
+
 Repair on the routed layout
 ---------------------------
 
