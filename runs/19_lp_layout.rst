@@ -151,7 +151,7 @@ The worst path into each unit on the placed databases of 2.1 and of runs 18 and 
    outputs              +253.3 ps  +271.5 ps  +18.2
    ==================== ========== ========== =========
 
-Every unit but the governor, the edge-sign memory and the posterior memories gained. The posterior memories' row is the stop path above, and the governor's worst path at placement runs from the syndrome's row_valid through 16 levels, against 11 in 2.1; after routing, neither is among the sign-off's worst paths.
+Every unit but the governor, the edge-sign memory and the posterior memories gained. The posterior memories' row is the stop path above, and the governor's worst path at placement runs from the syndrome's row_valid through 16 levels, against 11 in 2.1; after routing, neither holds the sign-off's worst path.
 
 .. table:: Worst slack at the macro pins on the flow's final parasitics, setup at SS and hold at FF, one corner a session
 
