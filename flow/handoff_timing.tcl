@@ -6,17 +6,26 @@ set build $::env(FLOW_BUILD)
 set handoff $build/handoff
 set work $handoff/work
 
+# the shift model reads the parasitics that the func session of its corner wrote
+set mode func
+if {[info exists ::env(HANDOFF_MODE)]} {
+  set mode $::env(HANDOFF_MODE)
+}
+set view [dict get [list func $process shift shift_$process] $mode]
+
 read_db $build/final/sdfec.odb
 set ::clock_tree_built 1
-read_sdc flow/handoff_model.sdc
+read_sdc [dict get {func flow/handoff_model.sdc shift flow/handoff_model_shift.sdc} $mode]
 
 # extraction as at sign-off: one rule file for every corner, vias at the kit's values
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $handoff/sdfec_$process.spef
+if {$mode eq "func"} {
+  source $platform/setRC.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $handoff/sdfec_$process.spef
+}
 read_spef $handoff/sdfec_$process.spef
 
-write_timing_model -cell_name sdfec -library_name sdfec_$process $work/sdfec_$process.lib
+write_timing_model -cell_name sdfec -library_name sdfec_$view $work/sdfec_$view.lib
 
 # slews of the clock tree tables that the model gives a clock pin
 proc tree_slews {file pin} {
@@ -71,7 +80,7 @@ set seen_outputs [port_times $model_outputs $output_properties]
 if {[llength $adders]} {
   unset_disable_timing -from CON -to SN $adders
 }
-set stream [open $work/missed_$process.txt w]
+set stream [open $work/missed_$view.txt w]
 puts $stream "adders [llength $adders]"
 foreach port $model_inputs full $full_inputs seen $seen_inputs {
   foreach property $input_properties with $full without $seen {
@@ -122,9 +131,47 @@ foreach pin [concat [get_fanout -from $timed_inputs -endpoints_only] [get_fanin 
   }
 }
 
+# the scan enable, held by case analysis in the shift model, timed from the pin to every pin
+# that it reaches, for the top's budget between the last shift edge and capture
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 -clock clk [get_ports scan_en]
+  set stream [open $work/scan_enable_$process.txt w]
+  set period [sta::time_sta_ui [[get_clocks clk] period]]
+  set endpoints [get_fanout -from [get_ports scan_en] -endpoints_only]
+  set late {}
+  set early {}
+  set setup {}
+  set hold {}
+  foreach pin $endpoints {
+    if {[get_property $pin is_port]} continue
+    foreach {list property} {late arrival_max early arrival_min setup slack_max hold slack_min} {
+      set time [get_property $pin $property]
+      if {[timed $time]} {
+        lappend $list [list $time [get_full_name $pin]]
+      }
+    }
+  }
+  if {![llength $late] || ![llength $setup]} {
+    error "scan_en reaches no timed pin"
+  }
+  set farthest [lindex [lsort -real -index 0 -decreasing $late] 0]
+  set nearest [lindex [lsort -real -index 0 $early] 0]
+  set tightest [lindex [lsort -real -index 0 $setup] 0]
+  set tightest_hold [lindex [lsort -real -index 0 $hold] 0]
+  puts $stream [format "period %.1f" $period]
+  puts $stream [format "pins %d" [llength $late]]
+  puts $stream [format "farthest %.1f %s" {*}$farthest]
+  puts $stream [format "nearest %.1f %s" {*}$nearest]
+  puts $stream [format "setup %.1f %s" {*}$tightest]
+  puts $stream [format "hold %.1f %s" {*}$tightest_hold]
+  close $stream
+  set_case_analysis 1 [get_ports scan_en]
+}
+
 # latency tables without derates, to the port registers and to every sink as the model has them
 unset_timing_derate
-set stream [open $work/latency_$process.txt w]
+set stream [open $work/latency_$view.txt w]
 foreach clock {clk axi_clk} {
   set sinks {}
   foreach pin [all_registers -clock $clock -clock_pins] {
@@ -137,7 +184,7 @@ foreach clock {clk axi_clk} {
     }
   }
   puts $stream "registers $clock [dict size $registers] [dict size $sinks] [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 1]]"
-  foreach slew [tree_slews $work/sdfec_$process.lib $clock] {
+  foreach slew [tree_slews $work/sdfec_$view.lib $clock] {
     set_input_transition $slew [get_ports $clock]
     foreach {set pins} [list port $registers all $sinks] {
       set times {}

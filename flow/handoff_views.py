@@ -118,7 +118,7 @@ def liberty(arguments):
         if writer_line(line):
             continue
         if re.match(r'\s*comment : ".*";', line):
-            line = line[:line.index('"')] + '"%s";' % GENERATED
+            line = line[:line.index('"')] + '"%s";' % arguments.generated
         match = re.match(r'\s*pin\("([^"]+)"\)', line)
         if match:
             pin, kind, table = match.group(1), None, None
@@ -147,7 +147,7 @@ def liberty(arguments):
         raise ViewError("no clock tree table %s in %s" % (" ".join(missing[0]), arguments.raw))
     if not any(re.match(r'\s*cell \("sdfec"\)', line) for line in out):
         raise ViewError("%s has no cell sdfec" % arguments.raw)
-    if not any(GENERATED in line for line in out):
+    if not any(arguments.generated in line for line in out):
         raise ViewError("%s has no library comment to say where it comes from" % arguments.raw)
     out = add_missed(out, read_missed(arguments.missed))
     with open(arguments.out, "w") as stream:
@@ -257,6 +257,7 @@ def main():
     command.add_argument("--raw", required=True)
     command.add_argument("--latency", required=True)
     command.add_argument("--missed", required=True)
+    command.add_argument("--generated", default=GENERATED, help="the library comment")
     command.add_argument("--out", required=True)
     command = commands.add_parser("lef")
     command.add_argument("--raw", required=True)

@@ -48,7 +48,7 @@ endif
 ifndef GRADE_INNER
 
 .PHONY: lp lp-source lp-root lp-place lp-units lp-reports lp-route lp-views lp-list lp-flow-ci lp-checks lp-checks-placed \
-  lp-check-output-clock lp-check-floorplan lp-netlist-placed lp-units-test
+  lp-check-output-clock lp-check-floorplan lp-netlist-placed lp-units-test lp-check-liberty-shift
 
 lp-source: $(LP_SOURCE)/files.f
 
@@ -123,9 +123,9 @@ $(LP_BUILD)/handoff/sdfec_spares.csv: $(LP_BUILD)/final/sdfec.def $(LP_BUILD)/gl
 lp-list: lp $(LP_BUILD)/handoff/sdfec_spares.csv
 
 lp-views: lp lp-list
-	$(LP_MAKE) $(subst $(FLOW_BUILD)/,$(LP_FLOW)/,$(HANDOFF_BUILT))
+	$(LP_MAKE) $(subst $(FLOW_BUILD)/,$(LP_FLOW)/,$(HANDOFF_BUILT) $(HANDOFF_SHIFT_BUILT))
 	@mkdir -p $(LP_VIEWS)
-	for view in $(notdir $(HANDOFF_VIEWS)) sdfec_spares.csv; do cp $(LP_BUILD)/handoff/$$view $(LP_VIEWS)/; done
+	for view in $(notdir $(HANDOFF_VIEWS) $(HANDOFF_SHIFT_BUILT)) sdfec_spares.csv; do cp $(LP_BUILD)/handoff/$$view $(LP_VIEWS)/; done
 
 # the floorplan and scan check with 2.1's spare targets
 LP_CHECK_DEF = $(LP_BUILD)/place/sdfec.def
@@ -168,6 +168,11 @@ lp-checks: lp-check-output-clock
 	  PAIR_BUILD=$(abspath build/pair-lp) PAIR_VIEWS=$(LP_FLOW)/handoff PAIR_GDS=$(LP_FLOW)/final/sdfec.gds \
 	  PAIR_DEF=$(LP_FLOW)/final/sdfec.def PAIR_NETLIST=$(LP_FLOW)/final/sdfec.v \
 	  checks
+	$(MAKE) --no-print-directory lp-check-liberty-shift
+
+lp-check-liberty-shift:
+	$(LP_CHECKS) LIBERTY_SHIFT_VIEWS=$(abspath $(LP_VIEWS)) LIBERTY_NETLIST=$(LP_FLOW)/handoff/sdfec.v \
+	  LIBERTY_PARASITICS=$(LP_FLOW)/handoff check-liberty-shift
 
 # the unit benches of 3.0 on its patched RTL, then the memory clock bench once with each fault
 # that the top bench cannot reach, each of which must fail it

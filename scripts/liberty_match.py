@@ -159,7 +159,7 @@ def session(arguments, corner, side, files):
     environment = dict(os.environ, LIBERTY_PROCESS=corner, LIBERTY_CORNER={"SS": "slow", "TT": "typical", "FF": "fast"}[corner],
                        LIBERTY_SIDE=side, LIBERTY_NETLIST=arguments.netlist, LIBERTY_SPEF=files[1], LIBERTY_VIEW=files[0],
                        LIBERTY_WRAPPER=os.path.join(arguments.work, "wrapper.v"), LIBERTY_REPORT=report,
-                       LIBERTY_THREADS=str(arguments.threads))
+                       LIBERTY_THREADS=str(arguments.threads), LIBERTY_MODE=arguments.mode)
     status = run(tool_command("LAYOUT") + [arguments.script], log, arguments.timeout, environment=environment)
     if status != 0 or not os.path.isfile(report):
         raise CheckError("the %s timing at %s stopped with exit %d, see %s" % (side, corner, status, log))
@@ -257,13 +257,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--corner", action="append", required=True, help="CORNER=LIBERTY,SPEF")
+    parser.add_argument("--mode", choices=("func", "shift"), default="func")
     parser.add_argument("--limit", type=float, required=True, help="ps")
     parser.add_argument("--script", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "liberty_match.tcl"))
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=900)
     arguments = parser.parse_args()
-    return conclude("Liberty match", lambda: check(arguments))
+    name = "Liberty match" if arguments.mode == "func" else "Liberty match in shift mode"
+    return conclude(name, lambda: check(arguments))
 
 
 if __name__ == "__main__":

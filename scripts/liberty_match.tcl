@@ -18,7 +18,7 @@ if {$side eq "flat"} {
 
 # budgets' clocks, drivers, loads and derates, with ideal edges at the clock ports
 set ::clock_tree_built 0
-read_sdc constraints/sdfec_func.sdc
+read_sdc constraints/sdfec_$::env(LIBERTY_MODE).sdc
 set_propagated_clock [all_clocks]
 
 # the reset bound ignores clock latency, which a Liberty check cannot, so both sides time the

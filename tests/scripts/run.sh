@@ -37,7 +37,7 @@ prepare() {
 mkdir -p $bad
 flow=${FLOW_BUILD:-build/flow}
 cases=("$@")
-[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment pair liberty output_clock spares)
+[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment pair liberty liberty_shift output_clock spares)
 
 for case in "${cases[@]}"; do
   case $case in
@@ -92,6 +92,11 @@ for case in "${cases[@]}"; do
           --pin chain_w_valid --delay 11 \
         && expect_failure liberty '^FAIL Liberty match: .*\(setup chain_w_valid' \
           "${make[@]}" check-liberty FLOW_BUILD=$flow LIBERTY_CORNERS=SS LIBERTY_VIEWS=$bad/liberty ;;
+    liberty_shift)
+      prepare liberty_shift python3 tests/scripts/bad_inputs.py moved-arc views/3.0/sdfec_shift_SS.lib \
+          $bad/liberty_shift/sdfec_shift_SS.lib --pin 'scan_in[0]' --delay 11 \
+        && expect_failure liberty_shift '^FAIL Liberty match in shift mode: .*\(setup scan_in\[0\]' \
+          "${make[@]}" check-liberty-shift FLOW_BUILD=build/lp LIBERTY_CORNERS=SS LIBERTY_SHIFT_VIEWS=$bad/liberty_shift ;;
     output_clock)
       expect_failure output_clock '^FAIL output clock: .*\(at most 200 ps\)' \
         "${make[@]}" grade-check-output-clock GRADE_OUTPUT_CLOCK_PS=200 ;;
