@@ -73,10 +73,12 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
                                                              synthesis settings alone move the count by
                                                              half. 46,748 cells are placed in 1.0 and
                                                              47,011 in 1.1
-   16  The hand-off views time the func mode alone, medium   none in 1.1. Shift runs at 100 MHz with 445 ps open item in the README
-       so a top cannot time the block's scan shift           of setup slack at SS inside the block, and a
-       from them                                             top times its scan ports flat from the netlist
-                                                             and SPEF
+   16  The hand-off views time the func mode alone, medium   none in 1.0 to 2.2. Shift runs at 100 MHz with make lp-check-liberty-shift on the
+       so a top cannot time the block's scan shift           445 ps of setup slack at SS inside the block,  shift models of run 19, within 2.2,
+       from them                                             and a top times their scan ports flat from the 2.8 and 2.6 ps at SS, TT and FF
+                                                             netlist and SPEF. Release 3.0 hands over       (runs/22_shift_views_3_0.rst),
+                                                             shift models at SS, TT and FF, with the scan   tests/scripts/run.sh liberty_shift
+                                                             enable's reach given in doc/integration.rst
    17  A LAST_STATUS read whose address transfer    medium   the read returns the value before the edge of  bench run last_status (status beat
        meets the acceptance of a status beat could           its address transfer, so the previous status   at a read)
        return either status

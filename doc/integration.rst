@@ -212,6 +212,46 @@ Firmware for 2.2 runs on it unchanged.
 A top whose mesh serves 2.1 or 2.0 therefore serves 3.0 with margin, and one sized for 1.0 (about 158 mA a copy) sees about the same current.
 With no traffic every memory gate is closed, so the clock-pin power of the 19 macro pins, about 61 mW in 2.1 at any load, falls to nearly nothing; the idle power was not simulated, and like every macro figure it rests on the macros' typical-only Liberty views.
 
+Scan shift across copies
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top times the scan shift of release 3.0 from the shift models ``views/3.0/sdfec_shift_SS.lib``, ``_TT.lib`` and ``_FF.lib``, loaded for its shift mode in place of the func models, with scan_en and test_mode held at 1 as in the block's own shift mode.
+Each scan_in and scan_out port carries its setup, hold or clock-to-output arcs against the clock of its chain end (scan_in[0] to scan_in[7] against axi_clk, the others against clk), and clk and axi_clk carry the latency to the port registers, so a chain from one copy's scan_out to the next copy's scan_in is timed like any path between two instances.
+Both clocks run at the shift period of 10 ns in that mode.
+Outside the models stay scan_en and test_mode, whose budgets follow, the reset bound, which has no form in Liberty in either mode, and the capture cycle, which the func models time.
+The views of releases 1.0 to 2.2 model the func mode alone, so a top times their scan shift flat from each copy's netlist and SPEF.
+
+.. table:: Scan ports in flat shift timing of one copy (``make lp-check-liberty-shift`` on the layout of run 19, zero input delay, the budgets' drivers and loads)
+
+   ====================================== ========= ========= =========
+   Figure                                 SS        TT        FF
+   ====================================== ========= ========= =========
+   largest scan_in setup requirement      222.8 ps  155.5 ps  121.1 ps
+   largest scan_in hold requirement       116.9 ps  94.4 ps   83.5 ps
+   scan_out clock-to-output, earliest     305.7 ps  219.9 ps  172.8 ps
+   scan_out clock-to-output, latest       545.5 ps  369.8 ps  271.6 ps
+   ====================================== ========= ========= =========
+
+A direct connection from scan_out of one copy to scan_in of the next therefore holds by 189 ps at SS and 89 ps at FF before the top's own wire and clock offset, and uses under 0.8 ns of the 10 ns period.
+
+The scan enable is left out of the models and given here as a figure instead, and test_mode is static in both modes.
+The shift mode holds scan_en at 1, so a model written in it has no arc for the pin, and a model written with scan_en free would time every functional path at the shift period as well and mix the two modes' arcs.
+scan_en changes only between the last shift edge and the capture edge and back, which the tester spaces by at least one shift period, so the top needs the delay from the pin to the pins that it reaches rather than a cycle check.
+``make lp-views`` times it on the layout of run 19 with the case analysis taken off and a zero input delay against clk (``build/lp/handoff/scan_enable_CORNER.txt``):
+
+.. table:: scan_en from the block's pin to the 9,238 pins that it reaches, layout of run 19
+
+   ============================================ ========= ========= =========
+   Figure (ps)                                  SS        TT        FF
+   ============================================ ========= ========= =========
+   delay to the farthest pin                    1,697.9   1,126.6   814.3
+   setup slack at 10 ns, zero input delay       8,275.4   8,855.5   9,176.3
+   hold slack, zero input delay                 -304.9    -240.7    -206.5
+   ============================================ ========= ========= =========
+
+The farthest pin is the scan enable of u_ctrl.edge_read_address[0] at every corner, the nearest that of the first axi_clk reset synchronizer stage (0.1 ps).
+A change of scan_en must therefore reach the block's pin at least 1,725 ps before the next clk edge at SS (10 ns less the setup slack), and no earlier than 305 ps after the clk edge at the block's clk pin at SS, which the clock latency of a top register that drives it usually provides.
+
 Resets
 ------
 
