@@ -1,0 +1,364 @@
+Releases
+========
+
+Hiiumaa-SDFEC has six releases, each laid out in the slot of release 1.0 in the row, with the outline, pins and pin order of 1.0.
+Release 1.0 is the design at 1.0 GHz, and release 1.1 adds the LAST_STATUS register to it as an ECO on its routed database.
+Release 2.0 is the 1.2 GHz speed grade, release 2.1 the grade with spare cells in its base layers, release 2.2 the first metal-only fix on those spares, and release 3.0 the grade's next base layer, with its memory clocks gated.
+Each release has its own sign-off configuration, build folder and hand-off views, and ``make signoff`` rebuilds and signs off all six from a clean checkout.
+Every figure in this section is that of the release's layout run in ``runs/README.rst``, whose record is named below, unless it names another run.
+
+.. table:: Releases
+
+   ======= ============================= ======= ====== ========================== ================ ==============
+   Release Configuration in ``signoff/`` Design  Layout Record in ``runs/``        Build folder     Views
+   ======= ============================= ======= ====== ========================== ================ ==============
+   1.0     ``sdfec.toml``                e718e97 run 5  ``10_release.rst``         ``build/flow``   ``views/``
+   1.1     ``sdfec_eco.toml``            429a9a1 run 6  ``11_eco_last_status.rst`` ``build/eco``    ``views/1.1/``
+   2.0     ``sdfec_1200.toml``           e6911c6 run 10 ``14_grade_layout.rst``    ``build/grade``  ``views/2.0/``
+   2.1     ``sdfec_1200_spare.toml``     22d3f95 run 15 ``16_spare_layout.rst``    ``build/spare``  ``views/2.1/``
+   2.2     ``sdfec_1200_eco.toml``       ea1852d run 16 ``18_freeze_eco.rst``      ``build/freeze`` ``views/2.2/``
+   3.0     ``sdfec_1200_lp.toml``        de17cc4 run 19 ``19_lp_layout.rst``       ``build/lp``     ``views/3.0/``
+   ======= ============================= ======= ====== ========================== ================ ==============
+
+Release 1.0
+-----------
+
+Release 1.0 is the design at commit e718e97, recorded in ``runs/10_release.rst``, and its figures are those of run 5 of ``runs/README.rst``.
+The RTL of 1.0 is frozen at commit 0e19781, and the outline is fixed at 321.408 by 66.420 um.
+``signoff/sdfec.toml`` signs it off, and its hand-off views stand in ``views/``.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the LAST_STATUS register (offset 0x090 in ``doc/interface.rst``), made as an ECO on the routed 1.0 database (``doc/plan.rst``, Engineering changes).
+Its design is commit 429a9a1, where the RTL, constraints and flow scripts of 1.0 are unchanged and the change is ``eco/last_status.patch`` with the scripts in ``eco/``.
+``signoff/sdfec_eco.toml`` signs it off, its figures are those of run 6 (``runs/11_eco_last_status.rst``), and its views stand in ``views/1.1/``.
+
+The ECO takes the whole cone of the AXI read path, 779 gates added and 631 removed for one register (design review, finding 20).
+A change that kept the 1.0 read multiplexer and added a last select stage would need far fewer cells, and a metal-only change of this size would not fit in spare cells.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 GHz speed grade.
+It has the function of 1.1 with clk at 0.833 ns and axi_clk at 1.666 ns and is laid out in full from synthesis in the slot of 1.0, with the same outline, pins and pin order (``doc/plan.rst``, Speed grade 1.2 GHz).
+Its RTL is that of 1.1 with ``grade/speed_1200.patch``, and ``signoff/sdfec_1200.toml`` signs it off.
+Its figures are those of run 10 (``runs/14_grade_layout.rst``), the layout of commit e6911c6, whose flow inputs the later commits of 2.0 leave unchanged.
+The grade builds from copies and from the files of ``grade/`` and ``tools/grade/``, so the inputs of 1.0 and 1.1 are unchanged by it.
+Its views stand in ``views/2.0/``.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with 136 clusters of spare cells in its base layers.
+It has the same RTL, function, clocks, constraints, outline, pins and pin order, and it is laid out anew by the grade's flow with the spare step after the first global placement (``doc/plan.rst``, Spare cells).
+It is the grade's base for a later fix in the metal and via layers alone, whose spare list is ``views/2.1/sdfec_spares.csv`` (``doc/integration.rst``, Release 2.1).
+``signoff/sdfec_1200_spare.toml`` signs it off, and its figures are those of run 15 (``runs/16_spare_layout.rst``), the layout of commit 22d3f95.
+It builds in ``build/spare`` from the grade's copies with the files of ``spare/`` on top, so the inputs of 2.0 are unchanged by it.
+Its views stand in ``views/2.1/``.
+
+Release 2.1 has 136 spare clusters and 1,632 spare cells against the plan's estimate of about 100 and 1,200, since the spine needs the 15 um lattice nearly everywhere for every register to lie within 11 um of a cluster.
+Its SLVT share is 8.3% against the plan's estimate of about 11%.
+A fix inside a lane may add one gate level of a lane cluster, except on the paths into 3 lane endpoints with less than 30 ps of setup slack (``doc/plan.rst``, Spare cells).
+Release 2.2 is the only metal-only fix made on it so far.
+
+Hold repair put 71 buffers and an inverter on the scan outputs of spare flops in run 15, since the flops are left free of dont_touch for the clock tree builder.
+The floorplan and scan check holds each spare flop's cell, place, clock and chain, but not what its scan hop carries.
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the FREEZE register at 0x004 (``doc/interface.rst``, Release 2.2), made in the metal and via layers alone on the routed 2.1 layout with 41 of 2.1's spare cells (``doc/plan.rst``, Metal-only ECO).
+Its RTL is the grade's with ``eco/freeze/counter_freeze.patch``, and the edit list, the reference netlist and the layout stage are the scripts of ``eco/freeze/``.
+``signoff/sdfec_1200_eco.toml`` signs it off, and its figures are those of run 16 (``runs/18_freeze_eco.rst``), the layout of commit ea1852d, which the later commits of 2.2 leave unchanged.
+Its views stand in ``views/2.2/``.
+
+Its sign-off is OPEN on one item, the frozen check of M1, so release 2.2 is not signed off (``signoff/pending``).
+The check counts each of the new VIA12 cuts onto the spares' M1 pins as a change of M1, though the merged M1, M1.PIN and V0 shapes of its GDS equal 2.1's and no M1 wire changed.
+The item stands as a 'tool:' row in ``signoff/pending``, signoff 1.6d reads the layers the same way, and ``eco/freeze/gds_compare.py`` stands in for the check.
+
+Its timing models are the hand-off's with each input check set to the timer's own margin, because the model writer reads one long net of the change 28 ps slower than the timer (``runs/18_freeze_eco.rst``, Liberty match).
+Each check is moved to the timer's margin at the tables' first point, so the writer's slope over the slews stays, and hd_ready setup reads 3.4 ps optimistic at SS against flat timing.
+The models of 1.0 to 2.1 are the writer's own, and in 2.1 its write-address checks are up to 2.23 ps pessimistic, inside the 10 ps limit.
+
+Release 2.2 takes 2 flops and 39 gates against the plan's 20 to 35 gates, because FREEZE drives the LAST_STATUS terms 190 um away through four buffers and the event registers keep an ungated beat of their own.
+Its hd_ready paths into the event registers lost 55 ps of setup against 2.1 through the beat's spare gates, and sign-off setup is +25.3 ps against +28.6 ps.
+The clusters grid041 and grid022 are left unused, where the router could not close the spacing at the cluster.
+
+The edit list of 2.2 and the equivalence of its reference netlist need 2.1's routed layout and its sign-off timing, which take CI past its time, so they run in ``make signoff``, and CI runs 2.2's bench and unit tests alone.
+
+Release 3.0
+-----------
+
+Release 3.0 is the grade's next base layer.
+It has the function of 2.2, FREEZE included, in its RTL, and a clock gate on each of the 19 macro clock pins, opened by its port's enable, so that the workload takes 109.8 mW against 127.2 mW in 2.1 (``doc/plan.rst``, Gated memory clocks).
+Ports, registers, clocks, constraints, outline, pins and pin order are those of 2.2, and it is laid out in full from synthesis by 2.1's flow with the files of ``lp/`` (``make lp``, folder ``build/lp``).
+Its RTL is the grade's with ``eco/freeze/counter_freeze.patch`` and ``lp/memory_clocks.patch``, and ``signoff/sdfec_1200_lp.toml`` signs it off.
+Its figures are those of run 19 (``runs/19_lp_layout.rst``), the layout of commit de17cc4, and of ``make lp-checks`` on it.
+The later commits of 3.0 leave its layout unchanged.
+Up to commit 46ede5c they change documents, records and the report scripts of ``make lp-records`` alone, and commit 4b6678d adds scan-shift timing models to its views (``runs/22_shift_views_3_0.rst``).
+Its views stand in ``views/3.0/``, the shift models beside the func ones.
+
+Release 3.0 has 146 spare clusters against 2.1's 136, because 10 were added after the timing-driven placement for registers that the clusters and gates had moved beyond 10 um of one (``doc/plan.rst``, Gated memory clocks).
+Its SLVT share is 12.9% against 8.3% in 2.1, from the repair on the routed layout.
+
+A mutant of 3.0 that only holds a memory clock gate open changes power and no port, so it survives the bench, and none was in the default draw.
+The default draw's new survivor, a stuck write enable at a posterior macro masked by its write gate, is shown by the unit bench ``lp/units/tb_memory_clocks.sv`` (``tb/README.rst``, Release 3.0).
+
+The stop path and the hold buffers at the macro inputs of 3.0 are recorded in ``runs/19_lp_layout.rst``.
+
+Targets and measured results
+----------------------------
+
+The tables give each target of the specification, with its limit, against the figures of every release.
+The slacks are at each release's own clocks, those of the first row.
+
+.. table:: Targets and measured results, releases 1.0 to 2.0
+
+   ============================= ================== ======================== ======================== ======================== ==========================
+   Target                        Limit              1.0, run 5               1.1, run 6               2.0, run 10              Measured by
+   ============================= ================== ======================== ======================== ======================== ==========================
+   clk and axi_clk               as specified       1.000 ns, 2.000 ns       1.000 ns, 2.000 ns       0.833 ns, 1.666 ns       sign-off limits
+   codeword at 3 iterations      614 cycles         517 cycles               517 cycles               517 cycles               sign-off bench
+   iteration                     176 cycles         151 cycles               151 cycles               151 cycles               sign-off bench
+   swap                          24 cycles          20 cycles                20 cycles                20 cycles                sign-off bench
+   chain                         2 cycles           2 cycles                 2 cycles                 2 cycles                 sign-off bench
+   setup at SS, func             0 ps               +42.5 ps                 +43.1 ps                 +26.8 ps                 sign-off
+   hold at FF, func              0 ps               +11.9 ps                 +12.5 ps                 +10.6 ps                 sign-off
+   setup and hold, shift         0 ps               +445.9 ps, +11.9 ps      +445.9 ps, +12.5 ps      +421.7 ps, +10.6 ps      sign-off
+   output setup at SS            0 ps               +266.4 ps                +179.5 ps                +114.3 ps                sign-off
+   output register insertion     about 260 ps (G1)                                                    235.4 ps at SS           own output clock check
+   clock insertion, every corner 350 ps             254 ps at SS (mean 234)  254 ps at SS (mean 234)  262 ps at SS (mean 229)  own clock check, sign-off
+   clock skew                    80 ps              33 ps (50 over flops)    33 ps (50 over flops)    33 ps (63 over flops)    sign-off, own clock check
+   chain register spread         25 ps              2 ps                     2 ps                     2 ps                     own clock check
+   static IR drop                2% per rail        1.35% VDD, 1.08% VSS     1.35% VDD, 1.08% VSS     1.52% VDD, 1.21% VSS     sign-off
+   SLVT share                    28% of cells       4.2%                     4.3%                     8.2%                     own check
+   routing layers                M1 to M7           M2 to M7, pins on M7     M2 to M7, pins on M7     M2 to M7, pins on M7     sign-off routing
+   DRC, LVS                      clean              clean, DRC on 130 of 231 clean, DRC on 198 of 231 clean, DRC on 170 of 231 sign-off, DRC draws
+                                                    windows                  windows                  windows
+   placed cells                  about 50,000       46,748                   47,011                   46,245                   sign-off
+   outline                       about 5:1, 46%     321.4 x 66.4 um, 46.4%   the same                 the same, 46.5%          fixed at freeze, own check
+   line and branch coverage      90%                100%, 99.1%              100%, 99.2%              100%, 99.6%              sign-off
+   mutants caught                26 of 30, 14 of 20 29 of 30, 20 of 20       29 of 30, 19 of 20       29 of 30, 20 of 20       sign-off
+   power in the workload         none               110.8 mW (macros 84.9)   110.9 mW (macros 84.9)   127.0 mW (macros 95.2)   sign-off
+   Liberty against flat timing   10 ps              1.1, 0.7, 0.8 ps         0.9, 0.6, 0.7 ps         2.0, 1.3, 1.1 ps         make check-liberty
+   two copies, chain setup       0 ps               +548.0 ps at SS          +548.1 ps                +366.5 ps                make check-pair-timing
+   two copies, chain hold        0 ps               +96.0 ps at FF           +95.8 ps                 +104.8 ps                make check-pair-timing
+   clock offset between copies   none               95.9 ps late, 547.9 ps   95.8 ps late, 548.1 ps   104.8 ps late, 366.4 ps  make check-pair-timing
+                                                    early                    early                    early
+   abutment                      pin for pin        21 of 21 chain pins      21 of 21 chain pins      21 of 21 chain pins      make check-abutment
+   ============================= ================== ======================== ======================== ======================== ==========================
+
+.. table:: Targets and measured results, releases 2.1 to 3.0
+
+   ============================= ================== ======================== ======================== ======================== ==========================
+   Target                        Limit              2.1, run 15              2.2, run 16              3.0, run 19              Measured by
+   ============================= ================== ======================== ======================== ======================== ==========================
+   clk and axi_clk               as specified       0.833 ns, 1.666 ns       0.833 ns, 1.666 ns       0.833 ns, 1.666 ns       sign-off limits
+   codeword at 3 iterations      614 cycles         517 cycles               517 cycles               517 cycles               sign-off bench
+   iteration                     176 cycles         151 cycles               151 cycles               151 cycles               sign-off bench
+   swap                          24 cycles          20 cycles                20 cycles                20 cycles                sign-off bench
+   chain                         2 cycles           2 cycles                 2 cycles                 2 cycles                 sign-off bench
+   setup at SS, func             0 ps               +28.6 ps                 +25.3 ps                 +11.0 ps                 sign-off
+   hold at FF, func              0 ps               +12.1 ps                 +12.1 ps                 +9.2 ps (+7.3 at SS)     sign-off
+   setup and hold, shift         0 ps               +408.1 ps, +12.1 ps      +408.1 ps, +12.1 ps      +416.3 ps, +9.2 ps       sign-off
+   output setup at SS            0 ps               +105.3 ps                +102.3 ps                +109.6 ps                sign-off
+   output register insertion     about 260 ps (G1)  234.5 ps at SS           234.6 ps at SS           229.7 ps at SS           own output clock check
+   clock insertion, every corner 350 ps             245 ps at SS (mean 222)  245 ps at SS (mean 222)  247 ps at SS             own clock check, sign-off
+   clock skew                    80 ps              28 ps (57 over flops)    28 ps (57 over flops)    55 ps over flops         sign-off, own clock check
+   chain register spread         25 ps              6 ps                     6 ps                     3 ps                     own clock check
+   static IR drop                2% per rail        1.53% VDD, 1.42% VSS     1.53% VDD, 1.42% VSS     1.25% VDD, 1.11% VSS     sign-off
+   SLVT share                    28% of cells       8.3%                     8.3%                     12.9%                    own check
+   routing layers                M1 to M7           M2 to M7, pins on M7     M2 to M7, pins on M7     M2 to M7, pins on M7     sign-off routing
+   DRC, LVS                      clean              clean, DRC on 137 of 231 clean, DRC on all 50     clean, DRC on 146 of 231 sign-off, DRC draws
+                                                    windows                  windows of changed nets, windows
+                                                                             173 of 231
+   placed cells                  about 50,000       48,388 (1,632 spare)     48,388 (41 spares used)  50,226 (1,752 spare)     sign-off
+   outline                       about 5:1, 46%     the same, 46.5%          the same, 46.5%          the same, 46.5%          fixed at freeze, own check
+   line and branch coverage      90%                100%, 99.6%              100%, 99.6%              100%, 99.6%              sign-off
+   mutants caught                26 of 30, 14 of 20 29 of 30, 20 of 20       29 of 30, 20 of 20       28 of 30, 20 of 20       sign-off
+   power in the workload         none               127.2 mW (macros 95.2)   127.2 mW (macros 95.2)   109.8 mW (macros 76.8)   sign-off
+   Liberty against flat timing   10 ps              2.2, 1.7, 1.9 ps         3.4, 3.2, 2.0 ps         2.2, 2.8, 2.6 ps         make check-liberty
+   two copies, chain setup       0 ps               +307.3 ps                +307.6 ps                +361.2 ps                make check-pair-timing
+   two copies, chain hold        0 ps               +117.6 ps                +117.3 ps                +109.1 ps                make check-pair-timing
+   clock offset between copies   none               117.6 ps late, 307.3 ps  117.3 ps late, 307.5 ps  109.0 ps late, 361.2 ps  make check-pair-timing
+                                                    early                    early                    early
+   abutment                      pin for pin        21 of 21 chain pins      21 of 21 chain pins      21 of 21 chain pins      make check-abutment
+   ============================= ================== ======================== ======================== ======================== ==========================
+
+.. table:: Spare cells and engineering changes
+
+   ========================= ================ ========== ================ ================== ================ ===================
+   Target                    Limit            1.1, run 6 2.1, run 15      2.2, run 16        3.0, run 19      Measured by
+   ========================= ================ ========== ================ ================== ================ ===================
+   spare clusters            about 100 (plan)            136, 1,632 cells 136, 41 cells used 146, 1,752 cells own floorplan check
+                                                         (192.3 um2)      in 13 clusters     (206.5 um2)
+   register to a spare       about 11 um                 10.6 um          10.6 um            10.0 um          own floorplan check
+   cells added by the ECO    952              894                         0                                   sign-off frozen
+   cells moved by the ECO    0                0                           0                                   sign-off frozen
+   nets rerouted by the ECO  87 (2.2)                                     87                                  sign-off frozen
+   layers changed by the ECO no base layer                                V1 to V6, M2 to M7                  own GDS comparison
+   ========================= ================ ========== ================ ================== ================ ===================
+
+The planned size is about 50,000 placed cells.
+The limits' figure of 100,000 cells is the specification's ceiling, set at twice the planned count because synthesis settings alone move the count by half, and every release meets the plan.
+The Liberty, coverage, two-copy and DRC figures name their corners and windows as in the 1.0 column of the first table, with the corners SS, TT and FF in that order.
+The spare clusters' figures are those of the floorplan and scan check on the final layout of run 15 (``make spare-checks``), and the plan's estimate of about 100 clusters is explained in ``doc/plan.rst``, section Spare cells.
+The ECO rows name the goals of each release's own configuration.
+Release 1.1 allows 952 cells added, and 2.2 none added, removed, moved or resized, with at most 87 nets rerouted, the 85 that its edit list changes and two held nets released beside them (``signoff/sdfec_1200_eco.toml``).
+The figures of 3.0 are those of run 19 and ``make lp-checks`` on its layout, its hold at FF with the worst over every corner (at SS) in brackets, and its power row set against 2.1's 127.2 mW.
+Its DRC figure is that of the draws in ``runs/20_drc_windows_3_0.rst``.
+The figures of 2.2 are those of run 16 and ``make freeze-checks`` on its layout, the Liberty figures with the timing models of ``eco/freeze/model_fix.py``.
+Its layers are from ``eco/freeze/gds_compare.py`` on the 2.1 and 2.2 GDS.
+
+DRC windows
+-----------
+
+The DRC deck runs on a sample of 47 of the 231 windows of the die in each sign-off run, and the draw favours windows with many cells.
+Further draws were run on each release, with the results below.
+The 33 windows left on 1.1 hold fill and taps alone or lie under the memories, which are black boxes in the GDS.
+
+.. table:: DRC draws
+
+   ======= ===== ============================== ======================== ================ =======================================
+   Release Draws Checked                        Left                     Result           Record
+   ======= ===== ============================== ======================== ================ =======================================
+   1.0     5     130 windows                                             no judged marker ``runs/09_drc_draws.rst``
+   1.1     17    198 windows                    33 windows               no judged marker ``runs/12_drc_windows_1_1.rst``
+   2.0     9     170 windows                    61 windows               no judged marker ``runs/15_drc_windows_2_0.rst``
+   2.1     5     137 windows                    94 windows, 36 of the    no judged marker ``runs/17_drc_windows_2_1.rst``
+                                                136 spare clusters among
+                                                them
+   2.2     13    173 windows, all 50 that its   58 windows               no judged marker ``runs/18_freeze_eco.rst``, DRC windows
+                 changed nets cross among them
+   3.0     6     146 windows, every window that 85 windows               no judged marker ``runs/20_drc_windows_3_0.rst``
+                 holds a memory clock gate
+                 among them
+   ======= ===== ============================== ======================== ================ =======================================
+
+Mutant survivors
+----------------
+
+Eight mutants of the 1.0 and 1.1 draws survive the bench, and the grade's draw has one, the same fault as a survivor of 1.0, which 3.0's draw leaves too.
+Each changes internal state that no port or register of the specification can show, as ``tb/README.rst`` argues for each, and the sign-off could not prove them equivalent.
+
+Equivalence of the final netlist
+--------------------------------
+
+The sign-off's equivalence of the RTL and the final netlist rests on 20,000 random cycles for a few compare points of u_governor.group_count, whose final netlist its synthesized one matches at every point.
+There are 9 such points in 1.0 and 1.1, 6 in 2.0, 7 in 2.1 and 5 in 3.0.
+The netlist-to-netlist equivalence of 1.1 proves every point, because the ECO keeps the 1.0 gates of every unchanged cone.
+
+Release runs
+------------
+
+Each release run is ``make signoff`` from a clean clone of the commit named, with an empty build folder (and an empty home where the table says so), outside any other folder of the project.
+
+.. table:: Release runs, newest first
+
+   ======= ====================== ============================================== ============ =======================================
+   Commit  Releases               Verdicts                                       Time         Record
+   ======= ====================== ============================================== ============ =======================================
+   8eccbcf all six, empty home    SIGNOFF PASS on 1.0 (29 checks passed), 1.1,   77 min 11 s, ``runs/19_lp_layout.rst``, Release run
+                                  2.0, 2.1 and 3.0 (30 each), SIGNOFF OPEN on    exit 0
+                                  ``signoff/sdfec_1200_eco.toml`` (29 checks
+                                  passed, the frozen M1 item open)
+   1e5aa48 1.0 to 2.2, empty home SIGNOFF PASS on 1.0 (29), 1.1, 2.0 and 2.1 (30 68 min 37 s, ``runs/18_freeze_eco.rst``, Release run
+                                  each), SIGNOFF OPEN on                         exit 0
+                                  ``signoff/sdfec_1200_eco.toml`` (29 checks
+                                  passed, the frozen M1 item open)
+   8ac85c2 1.0 to 2.1, on a new   the same four verdicts as a244aea              40 min 21 s  ``runs/16_spare_layout.rst``, Release
+           machine of the same                                                                run
+           kind
+   a244aea 1.0 to 2.1             SIGNOFF PASS on ``signoff/sdfec.toml`` (29     76 min 9 s   ``runs/16_spare_layout.rst``, Release
+                                  checks passed), ``signoff/sdfec_eco.toml``                  run
+                                  (30), ``signoff/sdfec_1200.toml`` (30) and
+                                  ``signoff/sdfec_1200_spare.toml`` (30), each
+                                  with the run record 21 of 21
+   e0971b1 1.0 to 2.0             SIGNOFF PASS on 1.0 (29), 1.1 and 2.0 (30      75 min 12 s  ``runs/14_grade_layout.rst``, Release
+                                  each)                                                       run
+   e718e97 1.0                    SIGNOFF PASS on 1.0 (29)                       27 min 38 s  ``runs/10_release.rst``
+   ======= ====================== ============================================== ============ =======================================
+
+In the run of 8eccbcf every own check and unit bench passed on all six layouts, with ``make equiv-eco``, ``make equiv-freeze`` and ``make lp-units-test``.
+The final DEFs of 2.0, 2.1 and 2.2 came out byte-equal to runs 10, 15 and 16 (sha256 prefixes c0b702a570d0, b8eb90204df4 and 557e819d6a6c), that of 3.0 to run 19 (db8d15141b8f), every committed view equal to the rebuilt one, and the checkout stayed clean.
+
+In the run of 1e5aa48 every own check passed on all five layouts.
+The DEFs of 2.0 and 2.1 came out byte-equal to runs 10 and 15 and that of 2.2 to run 16, and the checkout stayed clean.
+
+In the run of a244aea every own check passed on the four layouts.
+The grade's final DEF came out byte-equal to that of run 10 and that of 2.1 byte-equal to run 15, and the checkout stayed clean.
+The run of 8ac85c2 gave byte-equal DEFs too.
+
+The run of e0971b1 was the release run of 2.0 alone.
+``signoff run signoff/sdfec_1200.toml --release`` on that build gave SIGNOFF PASS with nothing open.
+
+Make targets and CI
+-------------------
+
+The README lists the main targets, and the table below gives every target of the releases.
+
+.. table:: Make targets
+
+   ====================== ======================================================================================
+   Target                 Result
+   ====================== ======================================================================================
+   ``make ci``            the test command: the benches of 1.0 and 1.1 by ``signoff``; for the grade and for
+                          release 3.0 the bench, mutants and coverage; for release 3.0 its flow through
+                          placement with the floorplan and scan check and the spare items, its placed checks,
+                          the early sign-off run on its placed database and equivalence of its placed netlist;
+                          for release 2.2 its bench and unit tests on the patched RTL and the timing-model step
+                          on a small model; then the model self-test and the unit tests of all five RTL
+                          releases, 3.0's with its two faults
+   ``make place``         synthesis, floorplan, grid, scan and placement
+   ``make final``         clock tree, repair, routing, fill, the final database and netlist
+   ``make gds``           the GDS
+   ``make handoff``       the hand-off views from the final database: LEF, Liberty at SS, TT and FF, SPEF, SDC,
+                          pin order, GDS and netlist (``views/README.rst``)
+   ``make checks``        the project's own checks: scan shift, control outputs after reset, utilization, clock
+                          tree, SLVT share, the Liberty views against flat timing, abutment and two-copy timing
+   ``make eco``           release 1.1: the patch applied to copies of the RTL and bench, its synthesis and the
+                          ECO on the routed 1.0 database, to GDS (``doc/plan.rst``, Engineering changes)
+   ``make eco-views``     the hand-off views of 1.1 into ``views/1.1/``
+   ``make eco-checks``    the project's own checks on the 1.1 layout
+   ``make grade``         release 2.0: the patches applied to copies of the RTL and bench, and the flow to GDS
+                          in the grade's folder (``doc/plan.rst``, Speed grade 1.2 GHz)
+   ``make grade-views``   the hand-off views of 2.0 into ``views/2.0/``
+   ``make grade-checks``  the project's own checks on the 2.0 layout, with the output register clock check
+   ``make grade-units``   the worst setup path into each unit of the placed grade
+   ``make spare``         release 2.1: the grade's flow with the spare step, to GDS, in ``build/spare``
+                          (``doc/plan.rst``, Spare cells)
+   ``make spare-views``   the hand-off views of 2.1 and its spare list into ``views/2.1/``
+   ``make spare-checks``  the project's own checks on the 2.1 layout, with the spare items on the final DEF
+   ``make spare-units``   the worst setup path into each unit of the placed 2.1 layout
+   ``make freeze``        release 2.2: the patch applied to copies, the edit list on 2.1's netlists and spare
+                          list, the reference netlist and the metal-only layout on 2.1's routed database, to
+                          GDS, in ``build/freeze`` (``doc/plan.rst``, Metal-only ECO)
+   ``make freeze-views``  the hand-off views of 2.2, its timing models with the timer's input margins
+                          (``build/freeze/model``) and its spare list into ``views/2.2/``
+   ``make freeze-checks`` the project's own checks on the 2.2 layout, with the used spares counted as used
+   ``make equiv-freeze``  the equivalence of 2.2's reference netlist to its patched RTL
+   ``make lp``            release 3.0: the patches applied to copies, and 2.1's flow with the gate step and the
+                          clock step of ``lp/flow/``, to GDS, in ``build/lp`` (``doc/plan.rst``, Gated memory
+                          clocks)
+   ``make lp-views``      the hand-off views of 3.0 and its spare list into ``views/3.0/``
+   ``make lp-checks``     the project's own checks on the 3.0 layout, with the output register clock check, the
+                          spare items and the shift models against flat shift timing
+   ``make lp-units``      the worst setup path into each unit of the placed 3.0 layout
+   ``make lp-records``    the named paths, the clock arrival at each macro pin and the hold buffers at the macro
+                          inputs of 2.1 and 3.0, into ``build/lp/reports/records``
+   ``make lp-units-test`` 3.0's unit benches, and the memory clock bench once with each of its two faults
+   ``make signoff``       the whole flow, the ECO, the grade, releases 2.1, 2.2 and 3.0 and the views of all
+                          six, then ``signoff run`` on ``signoff/sdfec.toml``, ``signoff/sdfec_eco.toml``,
+                          ``signoff/sdfec_1200.toml``, ``signoff/sdfec_1200_spare.toml``,
+                          ``signoff/sdfec_1200_eco.toml`` and ``signoff/sdfec_1200_lp.toml`` two at a time (logs
+                          in ``build/signoff-logs``), ``make checks``, ``make eco-checks``, ``make equiv-eco``,
+                          ``make grade-checks``, ``make spare-checks``, ``make freeze-checks``,
+                          ``make equiv-freeze``, ``make lp-checks`` and ``make lp-units-test``
+   ``make test-checks``   each own check run once on an input made bad on purpose, which it must fail
+   ====================== ======================================================================================
+
+CI runs the placed-flow checks, the early sign-off and the placed-netlist equivalence on release 3.0, which until release 3.0 ran on 2.1.
+The flow of 3.0 is 2.1's with the spare step and adds the memory clock gates and the spare top-up, and 2.1's layout is frozen as the base of 2.2.
+The one placement of 3.0 therefore covers the grade's flow, the spare step, the gate step and their checks within CI's time, and ``make signoff`` still rebuilds and signs off 2.0 and 2.1 in full.
+The sign-off's gate-level runs, power, DRC draw and layout checks of all six releases, and the own checks on the routed layouts, run in ``make signoff`` alone.
