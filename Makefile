@@ -13,6 +13,7 @@ include grade/grade.mk
 include spare/spare.mk
 include eco/freeze/freeze.mk
 include lp/lp.mk
+include lp/records_hold.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 

@@ -46,7 +46,7 @@ The figures of the last whole sign-off of each configuration are in ``signoff.cs
 Runs 17 to 19 are release 3.0, laid out by ``make lp`` and signed off by ``signoff run signoff/sdfec_1200_lp.toml``, run 19 with ``--record``; their hold figure is the worst over the three corners, which was at SS, and the trials between them, which were not signed off, are described in ``19_lp_layout.rst``.
 
 The other records are not runs of the flow.
-``05_mutant_draws.rst`` records the mutant draws with seeds 1 to 3, ``07_timing_paths.rst`` the worst paths of run 5, ``08_handoff_views.rst`` the hand-off views and the two abutted copies, ``09_drc_draws.rst`` the DRC deck over further windows of run 5, ``12_drc_windows_1_1.rst`` the DRC deck over the windows of run 6, ``15_drc_windows_2_0.rst`` the DRC deck over the windows of run 10, ``17_drc_windows_2_1.rst`` the DRC deck over the windows of run 15, ``20_drc_windows_3_0.rst`` the DRC deck over the windows of run 19, and ``22_shift_views_3_0.rst`` the shift-mode timing models written from the database of run 19.
+``05_mutant_draws.rst`` records the mutant draws with seeds 1 to 3, ``07_timing_paths.rst`` the worst paths of run 5, ``08_handoff_views.rst`` the hand-off views and the two abutted copies, ``09_drc_draws.rst`` the DRC deck over further windows of run 5, ``12_drc_windows_1_1.rst`` the DRC deck over the windows of run 6, ``15_drc_windows_2_0.rst`` the DRC deck over the windows of run 10, ``17_drc_windows_2_1.rst`` the DRC deck over the windows of run 15, ``20_drc_windows_3_0.rst`` the DRC deck over the windows of run 19, ``21_hold_and_stop_path.rst`` the causes of run 19's hold buffers at the posterior macros and of its stop path against run 15, and ``22_shift_views_3_0.rst`` the shift-mode timing models written from the database of run 19.
 Run 5 was timed, checked and recorded by ``signoff run signoff/sdfec.toml -D flow=build/flow3 -j 6 --record`` on a build of the committed flow, which gave SIGNOFF PASS with 29 checks passed.
 ``img/freeze_changed_nets.png`` shows the nets that run 16 routed anew, with the macros and the spare cells that it used, written by ``eco/freeze/picture.tcl`` (``make freeze-picture``).
 ``img/routed_lp.png`` is the routed layout of run 19, written by ``flow/picture.tcl`` in ``make lp``. ``img/routed_spare.png`` is the routed layout of run 15 and ``img/spare_clusters.png`` its spare clusters alone, written by ``spare/picture.tcl`` (``make spare-picture``). ``img/routed_grade.png`` is the routed layout of run 10, and ``img/routed_eco.png`` the routed layout of run 6 from ``flow/picture.tcl``, and ``img/eco_patch.png`` shows its patch cells alone, written by ``eco/picture.tcl`` (``PICTURE_DEF=build/eco/final/sdfec.def``, ``PICTURE_PNG``, ``PICTURE_RESOLUTION=0.25``, with OpenROAD offscreen).
