@@ -105,7 +105,14 @@ Its SLVT share is 12.9% against 8.3% in 2.1, from the repair on the routed layou
 A mutant of 3.0 that only holds a memory clock gate open changes power and no port, so it survives the bench, and none was in the default draw.
 The default draw's new survivor, a stuck write enable at a posterior macro masked by its write gate, is shown by the unit bench ``lp/units/tb_memory_clocks.sv`` (``tb/README.rst``, Release 3.0).
 
-The stop path and the hold buffers at the macro inputs of 3.0 are recorded in ``runs/19_lp_layout.rst``.
+The stop path and the hold buffers at the macro inputs of 3.0 are recorded in ``runs/19_lp_layout.rst``, and their causes in ``runs/21_hold_and_stop_path.rst`` (``make lp-records-hold``).
+Run 19 has 447 hold buffers at the macro inputs against 225 in 2.1.
+On the extraction its posterior write data need only 11.1 ps more delay than 2.1's, but the global-route stage repaired hold on its own estimate, which clocks posterior macros 5 to 7 about 60 ps later than the extraction does, so those macros keep 72 to 81 ps of hold slack at FF on the signed-off layout.
+At SS the posterior macros are clocked 4 to 32 ps later than in 2.1, and at FF every macro is within 9 ps of 2.1 (``runs/19_lp_layout.rst``).
+The stop path keeps 85.6 ps of setup slack at placement against 155.0 ps, and its hd_ready paths keep 2.1's slack within 6 ps.
+On the final layout the stop path keeps 66.1 ps of setup slack at SS against 93.6 ps in 2.1 because six of those buffers lie on posterior 5's read address, while posterior 7's read enable keeps 96.7 ps against 93.6 ps.
+Its extra logic level at placement (8 cells against 7) is a second buffer that the timing-driven placement put on the abort term's 21-load net, and synthesis built the same cone in both releases.
+A next base spin would repair the macro inputs' hold on the routed layout's extraction and can register the abort term for each read group; neither fix was tried.
 
 Targets and measured results
 ----------------------------
