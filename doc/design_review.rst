@@ -159,11 +159,15 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
        clock and need more hold buffers                      three levels up on branch buffers              tables of runs/19_lp_layout.rst,
                                                                                                             sign-off hold at FF
    P3  A mutant that holds a gate open changes no   medium   listed as a power-only survivor; a gate that   mutant check of sdfec_1200_lp,
-       port, and the sign-off's mutant runs do not           closes on an access fails the data checks,     tb/README.rst, unit bench
-       execute the wrappers' assertions                      and the wrappers assert open gates in every    tb_memory_clocks with its two
-                                                             bench run                                      faults (make lp-units-test)
+       port, and the sign-off's mutant runs do not           closes on an access is reported at its pin by  tb/README.rst, unit bench
+       execute the wrappers' assertions                      a checker bound to the top-level bench,        tb_memory_clocks with its two
+                                                             because the wrappers' assertions can fail      faults (make lp-units-test), the
+                                                             only at the eight posterior read gates         bench with the checker and its
+                                                                                                            three faults (make
+                                                                                                            lp-gate-check-test)
    P4  An access can fall at the first edge of a    low      the memory gates open on the core reset        bench run reset_core on the 3.0
-       core reset, so a gate closed in reset drops           through the wrapper's reset input              RTL (with the access assertions)
-       it                                                                                                   and its synthesized and final
-                                                                                                            netlists (run 19)
+       core reset, so a gate closed in reset drops           through the wrapper's reset input              RTL and its synthesized and final
+       it                                                                                                   netlists (run 19), and on the RTL
+                                                                                                            with the macro clock checker
+                                                                                                            (make lp-gate-check-test)
    === ============================================ ======== ============================================== ==================================

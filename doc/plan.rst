@@ -601,7 +601,10 @@ Each macro clock pin has its own gate, inside the memory's wrapper and behind th
 
 A gate may open in a cycle with no access and never closes in a cycle with one.
 Every gate also opens in a core reset, through the wrapper's reset input, because an access can still fall at the first edge of a core reset (design review, finding P4), and in scan shift, through scan_en.
-Each wrapper asserts in every bench run that every access falls in a cycle in which its gate is open.
+Each wrapper asserts in every RTL bench run that an access implies its gate's term, the core reset or scan_en.
+Only the eight posterior read assertions can fail, because their term is post_read_open, a register of its own.
+At the other eleven pins the term is the port's own enable, so the assertion restates it, and no assertion sees the gate cell or the gated clock.
+A closed gate is shown by the memory clock unit bench with its two faults (``make lp-units-test``), and in the top-level bench by a checker bound to the macro clock pins, which requires a rising edge at a pin in every cycle with an access at that pin (``make lp-gate-check-test``, Testbench, section Release 3.0).
 A mutant that only holds a gate open changes power and no port, so it survives the bench and is listed with that reason (finding P3, ``tb/README.rst``).
 
 Clock structure at the macros
