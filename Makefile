@@ -14,6 +14,7 @@ include spare/spare.mk
 include eco/freeze/freeze.mk
 include lp/lp.mk
 include lp/records_hold.mk
+include lp/gate_check.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 
@@ -38,6 +39,7 @@ equiv: equiv-synth equiv-placed
 
 # the test of every landing
 CI_RUNS := build/signoff-runs
+CI_LOGS := build/ci-logs
 CI_CORES := 4
 CI_RELEASED_CHECKS := lock,design,bench
 CI_GRADE_CHECKS := lock,design,bench,mutants,coverage
@@ -54,9 +56,57 @@ endef
 # flow through placement with its checks, the early sign-off and equivalence of the placed netlist
 # run on release 3.0, the grade's next base: its flow is 2.1's with the spare step and adds the
 # memory clock gates, and 2.1's layout is frozen, so that a change of the flow is seen where it
-# still builds a layout
-ci: ci-function ci-eco ci-grade ci-lp lp-flow-ci lp-checks-placed ci-lp-early equiv-lp-placed ci-model ci-units \
-  ci-units-eco ci-units-grade ci-freeze ci-units-freeze ci-freeze-model lp-units-test
+# still builds a layout.
+#
+# the parts run in lanes, each a serial make of its own with its log in build/ci-logs. Two makes
+# that build one folder at once corrupt it, so the patched sources and the folder of 3.0 are made
+# before the lanes start, and no target is built by two lanes. Synthesis and placement of 3.0 take
+# 8 threads, a sign-off run its -j and a unit bench's build 4. To keep CI within 14 threads, the
+# placed checks and the released benches start when placement ends, and the last unit benches when
+# the placed checks end.
+CI_LANES := place placed lp grade released units
+CI_LANE_place := lp-flow-ci
+CI_LANE_placed := lp-checks-placed ci-lp-early equiv-lp-placed
+CI_LANE_lp := ci-lp CI_CORES=3
+CI_LANE_grade := ci-grade CI_CORES=3
+CI_LANE_released := ci-function ci-eco ci-freeze ci-model ci-freeze-model ci-units ci-units-eco ci-units-grade
+CI_LANE_units := ci-units-freeze lp-units-test lp-gate-check-test
+
+ci: lp-source eco-source grade-source freeze-source lp-root
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@run_lane() { \
+	  name=$$1; shift; start=$$(date +%s); status=0; \
+	  echo "ci: lane $$name: $$*"; \
+	  $(MAKE) --no-print-directory -j 1 -k "$$@" > $(CI_LOGS)/$$name.txt 2>&1 || status=$$?; \
+	  echo "$$status $$(( $$(date +%s) - start ))" > $(CI_LOGS)/$$name.status; \
+	}; \
+	start=$$(date +%s); \
+	run_lane place $(CI_LANE_place) & place=$$!; \
+	run_lane lp $(CI_LANE_lp) & \
+	run_lane grade $(CI_LANE_grade) & \
+	wait $$place; \
+	run_lane placed $(CI_LANE_placed) & placed=$$!; \
+	run_lane released $(CI_LANE_released) & \
+	wait $$placed; \
+	run_lane units $(CI_LANE_units) & \
+	wait; \
+	failed=0; \
+	for name in $(CI_LANES); do \
+	  status=lost; seconds=0; \
+	  if [ -s $(CI_LOGS)/$$name.status ]; then read status seconds < $(CI_LOGS)/$$name.status; fi; \
+	  time=$$(printf '%d min %02d s' $$((seconds / 60)) $$((seconds % 60))); \
+	  if [ "$$status" = 0 ]; then \
+	    echo "PASS $$name in $$time"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL $$name in $$time (exit $$status), the end of $(CI_LOGS)/$$name.txt:"; \
+	    tail -n 40 $(CI_LOGS)/$$name.txt | sed 's/^/  /'; \
+	  fi; \
+	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	printf 'ci: %d of %d lanes failed, %d min %02d s\n' $$failed $(words $(CI_LANES)) $$((seconds / 60)) $$((seconds % 60)); \
+	[ $$failed -eq 0 ]
 
 ci-function:
 	$(call ci_signoff,--only $(CI_RELEASED_CHECKS),ci-function)
@@ -155,4 +205,5 @@ signoff: final gds handoff eco eco-views grade grade-views spare spare-views fre
 	$(MAKE) equiv-freeze || failed=1; \
 	$(MAKE) lp-checks || failed=1; \
 	$(MAKE) lp-units-test || failed=1; \
+	$(MAKE) lp-gate-check-test || failed=1; \
 	exit $$failed
