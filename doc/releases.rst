@@ -307,65 +307,76 @@ The README lists the main targets, and the table below gives every target of the
 
 .. table:: Make targets
 
-   ====================== ======================================================================================
-   Target                 Result
-   ====================== ======================================================================================
-   ``make ci``            the test command: the benches of 1.0 and 1.1 by ``signoff``; for the grade and for
-                          release 3.0 the bench, mutants and coverage; for release 3.0 its flow through
-                          placement with the floorplan and scan check and the spare items, its placed checks,
-                          the early sign-off run on its placed database and equivalence of its placed netlist;
-                          for release 2.2 its bench and unit tests on the patched RTL and the timing-model step
-                          on a small model; then the model self-test and the unit tests of all five RTL
-                          releases, 3.0's with its two faults
-   ``make place``         synthesis, floorplan, grid, scan and placement
-   ``make final``         clock tree, repair, routing, fill, the final database and netlist
-   ``make gds``           the GDS
-   ``make handoff``       the hand-off views from the final database: LEF, Liberty at SS, TT and FF, SPEF, SDC,
-                          pin order, GDS and netlist (``views/README.rst``)
-   ``make checks``        the project's own checks: scan shift, control outputs after reset, utilization, clock
-                          tree, SLVT share, the Liberty views against flat timing, abutment and two-copy timing
-   ``make eco``           release 1.1: the patch applied to copies of the RTL and bench, its synthesis and the
-                          ECO on the routed 1.0 database, to GDS (``doc/plan.rst``, Engineering changes)
-   ``make eco-views``     the hand-off views of 1.1 into ``views/1.1/``
-   ``make eco-checks``    the project's own checks on the 1.1 layout
-   ``make grade``         release 2.0: the patches applied to copies of the RTL and bench, and the flow to GDS
-                          in the grade's folder (``doc/plan.rst``, Speed grade 1.2 GHz)
-   ``make grade-views``   the hand-off views of 2.0 into ``views/2.0/``
-   ``make grade-checks``  the project's own checks on the 2.0 layout, with the output register clock check
-   ``make grade-units``   the worst setup path into each unit of the placed grade
-   ``make spare``         release 2.1: the grade's flow with the spare step, to GDS, in ``build/spare``
-                          (``doc/plan.rst``, Spare cells)
-   ``make spare-views``   the hand-off views of 2.1 and its spare list into ``views/2.1/``
-   ``make spare-checks``  the project's own checks on the 2.1 layout, with the spare items on the final DEF
-   ``make spare-units``   the worst setup path into each unit of the placed 2.1 layout
-   ``make freeze``        release 2.2: the patch applied to copies, the edit list on 2.1's netlists and spare
-                          list, the reference netlist and the metal-only layout on 2.1's routed database, to
-                          GDS, in ``build/freeze`` (``doc/plan.rst``, Metal-only ECO)
-   ``make freeze-views``  the hand-off views of 2.2, its timing models with the timer's input margins
-                          (``build/freeze/model``) and its spare list into ``views/2.2/``
-   ``make freeze-checks`` the project's own checks on the 2.2 layout, with the used spares counted as used
-   ``make equiv-freeze``  the equivalence of 2.2's reference netlist to its patched RTL
-   ``make lp``            release 3.0: the patches applied to copies, and 2.1's flow with the gate step and the
-                          clock step of ``lp/flow/``, to GDS, in ``build/lp`` (``doc/plan.rst``, Gated memory
-                          clocks)
-   ``make lp-views``      the hand-off views of 3.0 and its spare list into ``views/3.0/``
-   ``make lp-checks``     the project's own checks on the 3.0 layout, with the output register clock check, the
-                          spare items and the shift models against flat shift timing
-   ``make lp-units``      the worst setup path into each unit of the placed 3.0 layout
-   ``make lp-records``    the named paths, the clock arrival at each macro pin and the hold buffers at the macro
-                          inputs of 2.1 and 3.0, into ``build/lp/reports/records``
-   ``make lp-units-test`` 3.0's unit benches, and the memory clock bench once with each of its two faults
-   ``make signoff``       the whole flow, the ECO, the grade, releases 2.1, 2.2 and 3.0 and the views of all
-                          six, then ``signoff run`` on ``signoff/sdfec.toml``, ``signoff/sdfec_eco.toml``,
-                          ``signoff/sdfec_1200.toml``, ``signoff/sdfec_1200_spare.toml``,
-                          ``signoff/sdfec_1200_eco.toml`` and ``signoff/sdfec_1200_lp.toml`` two at a time (logs
-                          in ``build/signoff-logs``), ``make checks``, ``make eco-checks``, ``make equiv-eco``,
-                          ``make grade-checks``, ``make spare-checks``, ``make freeze-checks``,
-                          ``make equiv-freeze``, ``make lp-checks`` and ``make lp-units-test``
-   ``make test-checks``   each own check run once on an input made bad on purpose, which it must fail
-   ====================== ======================================================================================
+   ================================ ======================================================================================
+   Target                           Result
+   ================================ ======================================================================================
+   ``make ci``                      the test command: the benches of 1.0 and 1.1 by ``signoff``; for the grade and for
+                                    release 3.0 the bench, mutants and coverage; for release 3.0 its flow through
+                                    placement with the floorplan and scan check and the spare items, its placed checks,
+                                    the early sign-off run on its placed database and equivalence of its placed netlist;
+                                    for release 2.2 its bench and unit tests on the patched RTL and the timing-model step
+                                    on a small model; then the model self-test and the unit tests of all five RTL
+                                    releases, 3.0's with its two faults, and 3.0's bench with the macro clock checker
+                                    and its three faults; in six lanes of at most 14 threads, each with its log in
+                                    ``build/ci-logs``
+   ``make place``                   synthesis, floorplan, grid, scan and placement
+   ``make final``                   clock tree, repair, routing, fill, the final database and netlist
+   ``make gds``                     the GDS
+   ``make handoff``                 the hand-off views from the final database: LEF, Liberty at SS, TT and FF, SPEF, SDC,
+                                    pin order, GDS and netlist (``views/README.rst``)
+   ``make checks``                  the project's own checks: scan shift, control outputs after reset, utilization, clock
+                                    tree, SLVT share, the Liberty views against flat timing, abutment and two-copy timing
+   ``make eco``                     release 1.1: the patch applied to copies of the RTL and bench, its synthesis and the
+                                    ECO on the routed 1.0 database, to GDS (``doc/plan.rst``, Engineering changes)
+   ``make eco-views``               the hand-off views of 1.1 into ``views/1.1/``
+   ``make eco-checks``              the project's own checks on the 1.1 layout
+   ``make grade``                   release 2.0: the patches applied to copies of the RTL and bench, and the flow to GDS
+                                    in the grade's folder (``doc/plan.rst``, Speed grade 1.2 GHz)
+   ``make grade-views``             the hand-off views of 2.0 into ``views/2.0/``
+   ``make grade-checks``            the project's own checks on the 2.0 layout, with the output register clock check
+   ``make grade-units``             the worst setup path into each unit of the placed grade
+   ``make spare``                   release 2.1: the grade's flow with the spare step, to GDS, in ``build/spare``
+                                    (``doc/plan.rst``, Spare cells)
+   ``make spare-views``             the hand-off views of 2.1 and its spare list into ``views/2.1/``
+   ``make spare-checks``            the project's own checks on the 2.1 layout, with the spare items on the final DEF
+   ``make spare-units``             the worst setup path into each unit of the placed 2.1 layout
+   ``make freeze``                  release 2.2: the patch applied to copies, the edit list on 2.1's netlists and spare
+                                    list, the reference netlist and the metal-only layout on 2.1's routed database, to
+                                    GDS, in ``build/freeze`` (``doc/plan.rst``, Metal-only ECO)
+   ``make freeze-views``            the hand-off views of 2.2, its timing models with the timer's input margins
+                                    (``build/freeze/model``) and its spare list into ``views/2.2/``
+   ``make freeze-checks``           the project's own checks on the 2.2 layout, with the used spares counted as used
+   ``make equiv-freeze``            the equivalence of 2.2's reference netlist to its patched RTL
+   ``make lp``                      release 3.0: the patches applied to copies, and 2.1's flow with the gate step and the
+                                    clock step of ``lp/flow/``, to GDS, in ``build/lp`` (``doc/plan.rst``, Gated memory
+                                    clocks)
+   ``make lp-views``                the hand-off views of 3.0 and its spare list into ``views/3.0/``
+   ``make lp-checks``               the project's own checks on the 3.0 layout, with the output register clock check, the
+                                    spare items and the shift models against flat shift timing
+   ``make lp-units``                the worst setup path into each unit of the placed 3.0 layout
+   ``make lp-records``              the named paths, the clock arrival at each macro pin and the hold buffers at the macro
+                                    inputs of 2.1 and 3.0, into ``build/lp/reports/records``
+   ``make lp-units-test``           3.0's unit benches, and the memory clock bench once with each of its two faults
+   ``make lp-gate-check-test``      3.0's bench in the four-state simulator with the macro clock checker, and the
+                                    framing run once with each of three gates held closed (``tb/README.rst``)
+   ``make lp-check-liberty-shift``  3.0's shift models against flat shift timing of one copy (``views/README.rst``)
+   ``make lp-records-hold``         the hold paths at the posterior macros and the stop path of 2.1 and 3.0, into
+                                    ``build/lp/reports/hold_stop`` (``runs/21_hold_and_stop_path.rst``)
+   ``make signoff``                 the whole flow, the ECO, the grade, releases 2.1, 2.2 and 3.0 and the views of all
+                                    six, then ``signoff run`` on ``signoff/sdfec.toml``, ``signoff/sdfec_eco.toml``,
+                                    ``signoff/sdfec_1200.toml``, ``signoff/sdfec_1200_spare.toml``,
+                                    ``signoff/sdfec_1200_eco.toml`` and ``signoff/sdfec_1200_lp.toml`` two at a time (logs
+                                    in ``build/signoff-logs``), ``make checks``, ``make eco-checks``, ``make equiv-eco``,
+                                    ``make grade-checks``, ``make spare-checks``, ``make freeze-checks``,
+                                    ``make equiv-freeze``, ``make lp-checks``, ``make lp-units-test`` and
+                                    ``make lp-gate-check-test``
+   ``make test-checks``             each own check run once on an input made bad on purpose, which it must fail
+   ================================ ======================================================================================
 
 CI runs the placed-flow checks, the early sign-off and the placed-netlist equivalence on release 3.0, which until release 3.0 ran on 2.1.
 The flow of 3.0 is 2.1's with the spare step and adds the memory clock gates and the spare top-up, and 2.1's layout is frozen as the base of 2.2.
 The one placement of 3.0 therefore covers the grade's flow, the spare step, the gate step and their checks within CI's time, and ``make signoff`` still rebuilds and signs off 2.0 and 2.1 in full.
 The sign-off's gate-level runs, power, DRC draw and layout checks of all six releases, and the own checks on the routed layouts, run in ``make signoff`` alone.
+CI runs its parts in six lanes, each a serial make with its log in ``build/ci-logs``, after the patched sources and the folder of 3.0 are made, so that no target is built by two lanes.
+3.0's synthesis and placement take 8 threads and run beside its bench, mutants and coverage and the grade's, each signed off at ``-j 3``; the placed checks and the released benches follow placement, and the last unit benches and the macro clock checker's runs follow the placed checks.
+From a clean clone of commit edfa46a with an empty build folder and home, ``.ci/run`` passed in 5 min 15 s, against 19 min 36 s for the serial rule at commit 6b65c9b.
