@@ -266,6 +266,10 @@ Each release run is ``make signoff`` from a clean clone of the commit named, wit
    ======= ====================== ============================================== ============ =======================================
    Commit  Releases               Verdicts                                       Time         Record
    ======= ====================== ============================================== ============ =======================================
+   edfa46a all six, empty home    SIGNOFF PASS on 1.0 (29 checks passed), 1.1,   70 min 2 s,  ``runs/22_shift_views_3_0.rst``,
+                                  2.0, 2.1 and 3.0 (30 each), SIGNOFF OPEN on    exit 0       Release run
+                                  ``signoff/sdfec_1200_eco.toml`` (29 checks
+                                  passed, the frozen M1 item open)
    8eccbcf all six, empty home    SIGNOFF PASS on 1.0 (29 checks passed), 1.1,   77 min 11 s, ``runs/19_lp_layout.rst``, Release run
                                   2.0, 2.1 and 3.0 (30 each), SIGNOFF OPEN on    exit 0
                                   ``signoff/sdfec_1200_eco.toml`` (29 checks
@@ -286,6 +290,9 @@ Each release run is ``make signoff`` from a clean clone of the commit named, wit
                                   each)                                                       run
    e718e97 1.0                    SIGNOFF PASS on 1.0 (29)                       27 min 38 s  ``runs/10_release.rst``
    ======= ====================== ============================================== ============ =======================================
+
+In the run of edfa46a every own check and unit bench passed on all six layouts, with ``make equiv-eco``, ``make equiv-freeze``, ``make lp-units-test``, ``make lp-gate-check-test`` and the shift models' Liberty check of 3.0, and ``make test-checks`` then passed 15 of 15 in the same clone.
+The final DEFs of 2.0, 2.1, 2.2 and 3.0 came out byte-equal to runs 10, 15, 16 and 19, every committed view equal to the rebuilt one (3.0's ``rebuilt`` check 9 of 9, the three shift models among them), and the checkout stayed clean.
 
 In the run of 8eccbcf every own check and unit bench passed on all six layouts, with ``make equiv-eco``, ``make equiv-freeze`` and ``make lp-units-test``.
 The final DEFs of 2.0, 2.1 and 2.2 came out byte-equal to runs 10, 15 and 16 (sha256 prefixes c0b702a570d0, b8eb90204df4 and 557e819d6a6c), that of 3.0 to run 19 (db8d15141b8f), every committed view equal to the rebuilt one, and the checkout stayed clean.

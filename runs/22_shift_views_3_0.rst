@@ -65,3 +65,21 @@ Not checked
 
 The shift models were compared with flat timing of one copy only.
 No two-copy shift path was timed, neither from the models nor flat, and the sign-off's own timing of the shift mode, which passed in run 19, reads the netlist and not the models.
+
+Release run
+-----------
+
+``make signoff`` from a clean clone of commit edfa46a, with an empty build folder and an empty home, took 70 min 2 s and ended with exit 0::
+
+   SIGNOFF PASS sdfec: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS sdfec_eco: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS sdfec_1200: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS sdfec_1200_spare: 30 passed; not applicable: lock, antenna, levels, faults
+   SIGNOFF OPEN sdfec_1200_eco (not signed off): 29 passed; open: frozen; not applicable: lock, antenna, levels, faults
+   SIGNOFF PASS sdfec_1200_lp: 30 passed; not applicable: lock, antenna, levels, faults
+   PASS Liberty match in shift mode: worst difference to flat timing, at most 10 ps, over 640 ports: SS 2.2 ps (setup s_axi_wdata[0] fall); TT 2.8 ps (setup s_axi_wdata[0] fall); FF 2.6 ps (setup s_axi_wdata[0] fall)
+
+Every own check passed on all six layouts, as did ``make equiv-eco``, ``make equiv-freeze``, ``make lp-units-test`` and ``make lp-gate-check-test``, and ``make test-checks`` then passed 15 of 15 in the same clone.
+3.0's ``rebuilt`` check passed 9 of 9 with the shift models rebuilt from a layout of its own.
+The final DEFs of 2.0, 2.1, 2.2 and 3.0 came out byte-equal to runs 10, 15, 16 and 19 (sha256 prefixes c0b702a570d0, b8eb90204df4, 557e819d6a6c and db8d15141b8f), and the checkout stayed clean.
+The only open item is 2.2's frozen check of M1, the ``tool:`` row of ``signoff/pending``, which the sign-off gave again on its own run of the same layout with ``--only frozen`` (82 new VIA12 cuts read as changes of M1).
