@@ -15,6 +15,7 @@ include eco/freeze/freeze.mk
 include lp/lp.mk
 include lp/records_hold.mk
 include lp/gate_check.mk
+include compact/compact.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 

@@ -281,6 +281,8 @@ def main():
     parser.add_argument("--chain-count", type=int, required=True)
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--aspect", type=float, required=True)
+    parser.add_argument("--aspect-window", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                        help="the aspect's window, in place of 10%% round --aspect")
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--chain-strip", type=float, required=True)
     parser.add_argument("--routing-layers", required=True)
@@ -321,7 +323,12 @@ def main():
 
     # outline
     width, height = die_right - die_left, die_top - die_bottom
-    checks.item("outline", width > height and abs(width / height / arguments.aspect - 1) <= 0.1,
+    if arguments.aspect_window:
+        low, high = arguments.aspect_window
+        in_window = low <= width / height <= high
+    else:
+        in_window = abs(width / height / arguments.aspect - 1) <= 0.1
+    checks.item("outline", width > height and in_window,
                 "die %.3f x %.3f um, %.2f to 1, long side west to east" % (width, height, width / height))
     counts = outline.netlist_masters(arguments.netlist)
     synthesized = sum(masters[name].width * masters[name].height * count for name, count in counts.items())

@@ -23,6 +23,9 @@ SLVT_LIMIT := 0.28
 # abutted copies keep their tracks in step
 UTILIZATION := 0.46
 ASPECT := 5
+# a release may bound the aspect by a window in place of 10% round ASPECT
+ASPECT_WINDOW :=
+ASPECT_WINDOW_ARGUMENTS = $(if $(ASPECT_WINDOW),--aspect-window $(ASPECT_WINDOW))
 WIDTH_STEP := 1.728
 MARGIN_X := 1.728
 # outline fixed at RTL freeze: 46% utilization at about 5:1 gave this die for the frozen netlist
@@ -179,6 +182,7 @@ $(FLOW_BUILD)/place/cells.txt: $(FLOW_BUILD)/place/sdfec.odb flow/cell_report.py
 $(FLOW_BUILD)/stamps/checks: $(FLOW_BUILD)/place/sdfec.odb FORCE
 	@$(STAMP) $@ $< $(FLOW_BUILD)/global/scan_chains.txt $(SDC_FILES) $(COMMON_TCL) flow/checks.tcl \
 	  flow/check_floorplan.py flow/layout.py "targets=$(UTILIZATION) $(ASPECT) $(MACRO_HALO) $(CHAIN_STRIP) $(SCAN_CHAINS)" \
+	  $(if $(ASPECT_WINDOW),"aspect_window=$(ASPECT_WINDOW)") \
 	  "layers=$(ROUTING_LAYERS) $(CLOCK_LAYERS)"
 
 $(FLOW_BUILD)/checks/func.txt $(FLOW_BUILD)/checks/shift.txt: $(FLOW_BUILD)/checks/%.txt: $(FLOW_BUILD)/stamps/checks
@@ -189,7 +193,7 @@ $(FLOW_BUILD)/checks/func.txt $(FLOW_BUILD)/checks/shift.txt: $(FLOW_BUILD)/chec
 $(FLOW_BUILD)/checks/floorplan.txt: $(FLOW_BUILD)/stamps/checks
 	@mkdir -p $(FLOW_BUILD)/checks
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_BUILD)/place/sdfec.def $(LEF_ARGUMENTS) --netlist $(FLOW_BUILD)/synth/sdfec.v \
-	  --chains $(FLOW_BUILD)/global/scan_chains.txt --chain-count $(SCAN_CHAINS) --utilization $(UTILIZATION) --aspect $(ASPECT) \
+	  --chains $(FLOW_BUILD)/global/scan_chains.txt --chain-count $(SCAN_CHAINS) --utilization $(UTILIZATION) --aspect $(ASPECT) $(ASPECT_WINDOW_ARGUMENTS) \
 	  --halo $(MACRO_HALO) --chain-strip $(CHAIN_STRIP) --routing-layers $(ROUTING_LAYERS) --clock-layers $(CLOCK_LAYERS) \
 	  --top-layer M7 > $@.new || { cat $@.new; exit 1; }
 	@mv $@.new $@

@@ -6,6 +6,10 @@ LP_ROOT := $(LP_BUILD)/root
 LP_PATCH := lp/memory_clocks.patch
 LP_VIEWS := views/3.0
 LP_FLOW := $(abspath $(LP_BUILD))
+# the release named in the spare list, and the folder of the two abutted copies; release 3.1
+# builds in this file's targets with its own folders (compact/compact.mk)
+LP_RELEASE := 3.0
+LP_PAIR_BUILD := $(abspath build/pair-lp)
 
 # 2.1's overlays, then the gate step and clock step of 3.0; a later folder in a list wins
 LP_OVERLAYS := constraints=grade/constraints flow=grade/flow,spare/flow,lp/flow scripts=grade/scripts tools=tools/grade
@@ -47,7 +51,7 @@ endif
 
 ifndef GRADE_INNER
 
-.PHONY: lp lp-source lp-root lp-place lp-units lp-reports lp-route lp-views lp-list lp-flow-ci lp-checks lp-checks-placed \
+.PHONY: lp lp-source lp-root lp-place lp-units lp-reports lp-route lp-route-global lp-views lp-list lp-flow-ci lp-checks lp-checks-placed \
   lp-check-output-clock lp-check-floorplan lp-netlist-placed lp-units-test lp-check-liberty-shift
 
 lp-source: $(LP_SOURCE)/files.f
@@ -110,6 +114,10 @@ lp-reports: lp-root
 lp-route: lp-root
 	$(LP_MAKE) route
 
+# through global route, with the congestion map, for a trial judged before detailed routing
+lp-route-global: lp-root
+	$(LP_MAKE) reports $(LP_FLOW)/route_global/sdfec.odb $(LP_FLOW)/reports/route_congestion.png
+
 lp: lp-root
 	$(LP_MAKE) final gds $(LP_FLOW)/final/cells.txt
 
@@ -117,7 +125,7 @@ lp: lp-root
 $(LP_BUILD)/handoff/sdfec_spares.csv: $(LP_BUILD)/final/sdfec.def $(LP_BUILD)/global/scan_chains.txt spare/spare_list.py
 	@mkdir -p $(@D)
 	$(PYTHON) spare/spare_list.py --def $< $(LEF_ARGUMENTS) --chains $(LP_BUILD)/global/scan_chains.txt \
-	  --prefix $(SPARE_PREFIX) --release 3.0 --out $@.new
+	  --prefix $(SPARE_PREFIX) --release $(LP_RELEASE) --out $@.new
 	@mv $@.new $@
 
 lp-list: lp $(LP_BUILD)/handoff/sdfec_spares.csv
@@ -165,7 +173,7 @@ lp-checks: lp-check-output-clock
 	  CHECK_CLOCK_DB=$(LP_FLOW)/final/sdfec.odb CHECK_CLOCK_SPEF=$(LP_FLOW)/final/sdfec.spef \
 	  CHECK_CELLS_DEF=$(LP_FLOW)/final/sdfec.def LIBERTY_VIEWS=$(abspath $(LP_VIEWS)) \
 	  LIBERTY_NETLIST=$(LP_FLOW)/handoff/sdfec.v LIBERTY_PARASITICS=$(LP_FLOW)/handoff \
-	  PAIR_BUILD=$(abspath build/pair-lp) PAIR_VIEWS=$(LP_FLOW)/handoff PAIR_GDS=$(LP_FLOW)/final/sdfec.gds \
+	  PAIR_BUILD=$(LP_PAIR_BUILD) PAIR_VIEWS=$(LP_FLOW)/handoff PAIR_GDS=$(LP_FLOW)/final/sdfec.gds \
 	  PAIR_DEF=$(LP_FLOW)/final/sdfec.def PAIR_NETLIST=$(LP_FLOW)/final/sdfec.v \
 	  checks
 	$(MAKE) --no-print-directory lp-check-liberty-shift

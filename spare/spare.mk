@@ -114,7 +114,7 @@ SPARE_CHECK_OPTIONS :=
 
 spare-check-floorplan:
 	$(PYTHON) flow/check_floorplan.py --def $(SPARE_CHECK_DEF) $(LEF_ARGUMENTS) --netlist $(SPARE_BUILD)/synth/sdfec.v \
-	  --chains $(SPARE_CHECK_CHAINS) --chain-count $(SCAN_CHAINS) --utilization $(UTILIZATION) --aspect $(ASPECT) \
+	  --chains $(SPARE_CHECK_CHAINS) --chain-count $(SCAN_CHAINS) --utilization $(UTILIZATION) --aspect $(ASPECT) $(ASPECT_WINDOW_ARGUMENTS) \
 	  --halo $(MACRO_HALO) --chain-strip $(CHAIN_STRIP) --routing-layers $(ROUTING_LAYERS) --clock-layers $(CLOCK_LAYERS) \
 	  --top-layer M7 --spares $(SPARE_CHECK_LIST) --spare-prefix $(SPARE_PREFIX) --spare-reach $(SPARE_CHECK_REACH) \
 	  --spare-lane-reach $(SPARE_LANE_REACH) $(SPARE_CHECK_OPTIONS)
