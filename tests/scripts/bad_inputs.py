@@ -148,16 +148,33 @@ def resized_spare(source, target):
         stream.write(text)
 
 
+def other_die(source, target, size):
+    """A DEF whose die is WIDTH x HEIGHT um from its origin, the rest of the layout unchanged."""
+    with open(source) as stream:
+        text = stream.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    if not units:
+        sys.exit("bad_inputs: no units in %s" % source)
+    scale = int(units.group(1))
+    width, height = (round(value * scale) for value in size)
+    text, count = re.subn(r"^DIEAREA .*;$", "DIEAREA ( 0 0 ) ( %d %d ) ;" % (width, height), text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit("bad_inputs: no die area in %s" % source)
+    with open(target, "w") as stream:
+        stream.write(text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["swapped-gate", "open-scan-enable", "ungated-reset", "narrow-rows", "all-slvt",
-                                           "moved-pin", "moved-arc", "resized-spare"])
+                                           "moved-pin", "moved-arc", "resized-spare", "other-die"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains")
     parser.add_argument("--pin")
     parser.add_argument("--step", type=float, help="um")
     parser.add_argument("--delay", type=float, help="ps")
+    parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"), help="um")
     arguments = parser.parse_args()
     os.makedirs(os.path.dirname(os.path.abspath(arguments.target)), exist_ok=True)
     if arguments.kind == "swapped-gate":
@@ -172,6 +189,8 @@ def main():
         moved_pin(arguments.source, arguments.target, arguments.pin, arguments.step)
     elif arguments.kind == "resized-spare":
         resized_spare(arguments.source, arguments.target)
+    elif arguments.kind == "other-die":
+        other_die(arguments.source, arguments.target, arguments.die)
     elif arguments.kind == "moved-arc":
         moved_arc(arguments.source, arguments.target, arguments.pin, arguments.delay)
     else:

@@ -37,7 +37,8 @@ prepare() {
 mkdir -p $bad
 flow=${FLOW_BUILD:-build/flow}
 cases=("$@")
-[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment pair liberty liberty_shift output_clock spares)
+[ ${#cases[@]} -gt 0 ] || cases=(equiv scan control utilization clock slvt missing unreadable timeout abutment pair liberty liberty_shift output_clock spares \
+  compact_utilization compact_outline)
 
 for case in "${cases[@]}"; do
   case $case in
@@ -105,6 +106,19 @@ for case in "${cases[@]}"; do
         && prepare spares python3 tests/scripts/bad_inputs.py resized-spare build/spare/place/sdfec.def $bad/resized_spare.def \
         && expect_failure spares '^FAIL spare cells: .* 1 resized, moved or not held \[.spare_lane00_' \
           "${make[@]}" spare-check-floorplan SPARE_CHECK_DEF=$bad/resized_spare.def ;;
+    compact_utilization)
+      # release 3.1's target of 55% against the floorplan of 3.0, which starts at 46%
+      prepare compact_utilization make --no-print-directory lp-place \
+        && expect_failure compact_utilization '^FAIL utilization: 4[0-9.]+% at the floorplan \(target 55% within 1%\)' \
+          "${make[@]}" check-utilization COMPACT_LAYOUT=1 CHECK_START_DEF=build/lp/pdn/sdfec.def \
+          CHECK_PLACED_DEF=build/lp/place/sdfec.def ;;
+    compact_outline)
+      # release 3.1's aspect window of 4.5 to 5 against an outline of about the same area at 4.49 to 1
+      prepare compact_outline make --no-print-directory compact-place \
+        && prepare compact_outline python3 tests/scripts/bad_inputs.py other-die build/compact/place/sdfec.def \
+          $bad/other_die.def --die 283.392 63.18 \
+        && expect_failure compact_outline '^FAIL outline: die 283.392 x 63.180 um, 4.49 to 1' \
+          make --no-print-directory compact-check-floorplan LP_CHECK_DEF=$bad/other_die.def ;;
     *)
       echo "FAIL $case: no such case"
       failed=$((failed + 1)) ;;
