@@ -38,6 +38,7 @@ UTILIZATION := $(COMPACT_UTILIZATION)
 ASPECT := $(COMPACT_ASPECT)
 ASPECT_WINDOW := $(COMPACT_ASPECT_WINDOW)
 PLACE_DENSITY := $(COMPACT_DENSITY)
+PIN_ORDER := views/3.0/sdfec_pins.csv
 CHECK_UTILIZATION := $(COMPACT_UTILIZATION)
 
 ifdef LP_INNER
@@ -62,18 +63,23 @@ compact-flow-ci compact-checks compact-checks-placed compact-check-floorplan com
 compact:
 	$(COMPACT_MAKE) lp
 
-# 3.0's views, then the netlist, the SDC of each mode and the digests of the GDS and the SPEF of
-# each corner, whose files are too large to commit and are rebuilt from the committed sources
+# 3.0's views, then the netlist, the SDC of each mode with a header that names its maker, and the
+# digests of the GDS and the SPEF of each corner, whose files are too large to commit
 COMPACT_HANDOFF := $(COMPACT_BUILD)/handoff
 COMPACT_DIGESTED := sdfec.gds sdfec_SS.spef sdfec_TT.spef sdfec_FF.spef
-COMPACT_EXTRA_VIEWS := sdfec.v sdfec_func.sdc sdfec_shift.sdc sdfec_digests.txt
 
 compact-views:
 	$(COMPACT_MAKE) lp-views
 	{ echo "# SHA-256 of the hand-off files of release 3.1 that are not committed, written by make compact-views"; \
 	  cd $(COMPACT_HANDOFF) && sha256sum $(COMPACT_DIGESTED); } > $(COMPACT_HANDOFF)/sdfec_digests.txt.new
 	@mv $(COMPACT_HANDOFF)/sdfec_digests.txt.new $(COMPACT_HANDOFF)/sdfec_digests.txt
-	for view in $(COMPACT_EXTRA_VIEWS); do cp $(COMPACT_HANDOFF)/$$view $(COMPACT_VIEWS)/; done
+	@mkdir -p $(COMPACT_HANDOFF)/views
+	for mode in func shift; do \
+	  sed -e "1s/^# generated-by: .*/# SDC of the $$mode mode of release 3.1, written by make compact-views from the final layout/" \
+	    $(COMPACT_HANDOFF)/sdfec_$$mode.sdc > $(COMPACT_HANDOFF)/views/sdfec_$$mode.sdc; \
+	done
+	for view in sdfec.v sdfec_digests.txt; do cp $(COMPACT_HANDOFF)/$$view $(COMPACT_VIEWS)/; done
+	cp $(COMPACT_HANDOFF)/views/sdfec_func.sdc $(COMPACT_HANDOFF)/views/sdfec_shift.sdc $(COMPACT_VIEWS)/
 
 equiv-compact-placed:
 	$(COMPACT_MAKE) equiv-lp-placed

@@ -41,6 +41,8 @@ PIN_LAYER_VERTICAL := M5
 PIN_LAYER_HORIZONTAL := M4
 PIN_SPACING := 2
 PIN_CORNER := 2.0
+# a hand-off pin list whose edge and order of pins a new outline keeps
+PIN_ORDER :=
 
 # placement
 export SCAN_CHAINS := 16
@@ -139,13 +141,15 @@ $(FLOW_BUILD)/macros/sdfec.odb: $(FLOW_BUILD)/stamps/macros
 # pins
 $(FLOW_BUILD)/stamps/pins: $(FLOW_BUILD)/macros/sdfec.odb FORCE
 	@$(STAMP) $@ $< $(COMMON_TCL) flow/pins.tcl flow/place_pins.py flow/layout.py \
-	  "layers=$(PIN_LAYER_VERTICAL) $(PIN_LAYER_HORIZONTAL)" "spacing=$(PIN_SPACING)" "corner=$(PIN_CORNER)" "chains=$(SCAN_CHAINS)"
+	  "layers=$(PIN_LAYER_VERTICAL) $(PIN_LAYER_HORIZONTAL)" "spacing=$(PIN_SPACING)" "corner=$(PIN_CORNER)" "chains=$(SCAN_CHAINS)" \
+	  $(if $(PIN_ORDER),$(PIN_ORDER))
 
 $(FLOW_BUILD)/pins/sdfec.odb: $(FLOW_BUILD)/stamps/pins
 	@mkdir -p $(FLOW_BUILD)/pins
 	$(PYTHON) flow/place_pins.py --def $(FLOW_BUILD)/macros/sdfec.def $(LEF_ARGUMENTS) \
 	  --vertical-layer $(PIN_LAYER_VERTICAL) --horizontal-layer $(PIN_LAYER_HORIZONTAL) --spacing $(PIN_SPACING) \
-	  --corner $(PIN_CORNER) --chains $(SCAN_CHAINS) --tcl $(FLOW_BUILD)/pins/pins.tcl | tee $(FLOW_BUILD)/pins/pins.txt
+	  --corner $(PIN_CORNER) --chains $(SCAN_CHAINS) $(if $(PIN_ORDER),--keep-order $(PIN_ORDER)) --tcl $(FLOW_BUILD)/pins/pins.tcl \
+	  | tee $(FLOW_BUILD)/pins/pins.txt
 	$(call run_stage,pins,$(LAYOUT) flow/pins.tcl)
 
 # taps and power grid

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import csv
 import re
 import sys
 
@@ -46,6 +47,19 @@ def require(design, pattern, count):
     return sorted(ports, key=lambda port: bit(port.name))
 
 
+def reference_order(path):
+    """Pin names by edge, west to east or south to north, from a hand-off pin list."""
+    with open(path) as stream:
+        rows = list(csv.DictReader(line for line in stream if not line.startswith("#")))
+    order = {}
+    for row in sorted(rows, key=lambda row: float(row["offset_um"])):
+        if row["edge"] in ("north", "south", "west", "east"):
+            order.setdefault(row["edge"], []).append(row["pin"])
+    if not order:
+        raise layout.LayoutError("%s lists no pins on the edges" % path)
+    return order
+
+
 def spread(centre, count, pitch):
     return [centre + (index - (count - 1) / 2) * pitch for index in range(count)]
 
@@ -60,6 +74,7 @@ def main():
     parser.add_argument("--corner", type=float, required=True, help="distance kept free at the corners")
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--keep-order", help="hand-off pin list whose edge and order of pins the new outline keeps")
     arguments = parser.parse_args()
 
     _, masters = layout.read_lef(arguments.lef)
@@ -88,13 +103,37 @@ def main():
         spans[int(re.search(r"gen_post\[(\d+)\]", component.name).group(1))] = (x1 + x2) / 2
 
     placed = []
+    reference = reference_order(arguments.keep_order) if arguments.keep_order else None
+
+    # a pin stays between the pins already placed that flank it in the reference order
+    def keep_order(name, side, coordinate):
+        if reference is None:
+            return coordinate
+        names = reference.get(side.name, [])
+        if name not in names:
+            raise layout.LayoutError("%s is not on the %s edge of the reference" % (name, side.name))
+        axis = 0 if side in (north, south) else 1
+        at = {placed_name: location[axis] for placed_name, placed_side, location in placed_sides if placed_side is side}
+        index = names.index(name)
+        before = [at[other] for other in names[:index] if other in at]
+        after = [at[other] for other in names[index + 1:] if other in at]
+        room = arguments.spacing * side.step
+        if before:
+            coordinate = max(coordinate, max(before) + room)
+        if after:
+            coordinate = min(coordinate, min(after) - room)
+        return coordinate
+
+    placed_sides = []
 
     def put(port, side, coordinate):
+        coordinate = keep_order(port.name, side, coordinate)
         if side in (north, south):
             location = (side.take(port.name, coordinate), die_top if side is north else die_bottom)
         else:
             location = (die_left if side is west else die_right, side.take(port.name, coordinate))
         placed.append((port.name, side.layer, location))
+        placed_sides.append((port.name, side, location))
 
     # clocks, resets and test controls at the middle of the south edge
     offsets = {"clk": 0, "rst_n": -1, "axi_clk": 1, "scan_en": -2, "axi_rst_n": 2, "test_mode": 3}
@@ -146,6 +185,14 @@ def main():
     missing = sorted(set(design.ports) - {name for name, _, _ in placed} - {"VDD", "VSS"})
     if missing:
         raise layout.LayoutError("ports without a place: %s" % ", ".join(missing[:10]))
+
+    if reference is not None:
+        for side in (north, south, west, east):
+            axis = 0 if side in (north, south) else 1
+            order = [name for name, _ in sorted(((name, location[axis]) for name, placed_side, location in placed_sides
+                                                 if placed_side is side), key=lambda item: item[1])]
+            if order != reference.get(side.name, []):
+                raise layout.LayoutError("the %s edge does not keep the reference order of its pins" % side.name)
 
     with open(arguments.tcl, "w") as stream:
         for name, layer, (x, y) in placed:
