@@ -37,6 +37,25 @@ sdfec_1200,setup_slack_ns,0.02675
 sdfec_1200,synth_cells,37904
 sdfec_1200,timed_endpoints,38060
 sdfec_1200,wire_length_um,505480
+sdfec_1200_compact,bench_chain_cycles,2
+sdfec_1200_compact,bench_codeword_cycles,517
+sdfec_1200_compact,bench_iteration_cycles,151
+sdfec_1200_compact,bench_swap_cycles,20
+sdfec_1200_compact,bench_workload_from_ns,169
+sdfec_1200_compact,bench_workload_to_ns,11498
+sdfec_1200_compact,cell_area_um2,7275.74
+sdfec_1200_compact,core_area_um2,17035
+sdfec_1200_compact,die_area_um2,17859.9
+sdfec_1200_compact,excepted_endpoints,8
+sdfec_1200_compact,exceptions,4
+sdfec_1200_compact,hold_slack_ns,0.005449
+sdfec_1200_compact,max_delays_ns,0.5
+sdfec_1200_compact,period_ns,0.833
+sdfec_1200_compact,power_mw,109.215
+sdfec_1200_compact,setup_slack_ns,0.026121
+sdfec_1200_compact,synth_cells,37886
+sdfec_1200_compact,timed_endpoints,38428
+sdfec_1200_compact,wire_length_um,510641
 sdfec_1200_eco,bench_chain_cycles,2
 sdfec_1200_eco,bench_codeword_cycles,517
 sdfec_1200_eco,bench_iteration_cycles,151
