@@ -55,25 +55,25 @@ endef
 
 # releases 1.0 and 1.1 keep their benches, and the grade has the bench, mutants and coverage. The
 # flow through placement with its checks, the early sign-off and equivalence of the placed netlist
-# run on release 3.0, the grade's next base: its flow is 2.1's with the spare step and adds the
-# memory clock gates, and 2.1's layout is frozen, so that a change of the flow is seen where it
-# still builds a layout.
+# run on release 3.1, the grade's current base: its flow is 3.0's in a smaller outline with its own
+# utilization and density targets, and the layouts of 2.1 and 3.0 are frozen, so that a change of
+# the flow is seen where it still builds a layout.
 #
 # the parts run in lanes, each a serial make of its own with its log in build/ci-logs. Two makes
 # that build one folder at once corrupt it, so the patched sources and the folder of 3.0 are made
-# before the lanes start, and no target is built by two lanes. Synthesis and placement of 3.0 take
+# before the lanes start, and no target is built by two lanes. Synthesis and placement of 3.1 take
 # 8 threads, a sign-off run its -j and a unit bench's build 4. To keep CI within 14 threads, the
 # placed checks and the released benches start when placement ends, and the last unit benches when
 # the placed checks end.
 CI_LANES := place placed lp grade released units
-CI_LANE_place := lp-flow-ci
-CI_LANE_placed := lp-checks-placed ci-lp-early equiv-lp-placed
+CI_LANE_place := compact-flow-ci
+CI_LANE_placed := compact-checks-placed ci-compact-early equiv-compact-placed
 CI_LANE_lp := ci-lp CI_CORES=3
 CI_LANE_grade := ci-grade CI_CORES=3
 CI_LANE_released := ci-function ci-eco ci-freeze ci-model ci-freeze-model ci-units ci-units-eco ci-units-grade
 CI_LANE_units := ci-units-freeze lp-units-test lp-gate-check-test
 
-ci: lp-source eco-source grade-source freeze-source lp-root
+ci: lp-source eco-source grade-source freeze-source compact-source compact-root
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@run_lane() { \
@@ -178,15 +178,15 @@ gds: $(FLOW_BUILD)/final/sdfec.gds
 handoff: $(HANDOFF_BUILT) $(HANDOFF_VIEWS)
 
 # the sign-off verdicts of 1.0, 1.1, the 1.2 GHz grade, its spare-cell release 2.1, the metal-only
-# change 2.2 and the gated memory clocks of 3.0, two at a time with a log each, then the project's
-# own checks of what they do not measure. A sign-off run holds up to about 10 GB, and four at once
+# change 2.2, the gated memory clocks of 3.0 and the compact outline of 3.1, two at a time with a
+# log each, then the project's own checks of what they do not measure. A sign-off run holds up to about 10 GB, and four at once
 # ran this 47 GB machine out of memory.
-SIGNOFF_CONFIGURATIONS := sdfec sdfec_eco sdfec_1200 sdfec_1200_spare sdfec_1200_eco sdfec_1200_lp
+SIGNOFF_CONFIGURATIONS := sdfec sdfec_eco sdfec_1200 sdfec_1200_spare sdfec_1200_eco sdfec_1200_lp sdfec_1200_compact
 SIGNOFF_PARALLEL := 2
 SIGNOFF_CORES := 6
 SIGNOFF_LOGS := build/signoff-logs
 
-signoff: final gds handoff eco eco-views grade grade-views spare spare-views freeze-views lp lp-views
+signoff: final gds handoff eco eco-views grade grade-views spare spare-views freeze-views lp lp-views compact compact-views
 	failed=0; pids=; running=0; mkdir -p $(SIGNOFF_LOGS); \
 	for name in $(SIGNOFF_CONFIGURATIONS); do \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$name.txt 2>&1 & pids="$$pids $$!"; \
@@ -207,4 +207,5 @@ signoff: final gds handoff eco eco-views grade grade-views spare spare-views fre
 	$(MAKE) lp-checks || failed=1; \
 	$(MAKE) lp-units-test || failed=1; \
 	$(MAKE) lp-gate-check-test || failed=1; \
+	$(MAKE) compact-checks || failed=1; \
 	exit $$failed
