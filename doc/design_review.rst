@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 Each finding below was shown with a failing case, and the plan was changed where a fix is given.
-Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, findings 17 and 18 from the LAST_STATUS change of release 1.1, findings 19 and 20 from a reading of release 1.1, findings G1 to G3 from the review of the plan of the 1.2 GHz grade (release 2.0), findings S1 to S5 from the review of the spare-cell plan (release 2.1), findings E1 to E5 from the review of the plan of the metal-only change (release 2.2), and findings P1 to P4 from the review of the plan of the gated memory clocks (release 3.0).
+Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, findings 17 and 18 from the LAST_STATUS change of release 1.1, findings 19 and 20 from a reading of release 1.1, findings G1 to G3 from the review of the plan of the 1.2 GHz grade (release 2.0), findings S1 to S5 from the review of the spare-cell plan (release 2.1), findings E1 to E5 from the review of the plan of the metal-only change (release 2.2), findings P1 to P4 from the review of the plan of the gated memory clocks (release 3.0), and findings C1 to C5 from the review of the plan of the compact outline (release 3.1).
 The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), model test, own check or sign-off run that covers each finding.
 
 .. table:: Findings
@@ -170,4 +170,31 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
        it                                                                                                   netlists (run 19), and on the RTL
                                                                                                             with the macro clock checker
                                                                                                             (make lp-gate-check-test)
+   C1  Leaving the macro inputs to the global-route high     placement and global route leave the 1,544     run 20 against run 19 (145 hold
+       repair pads them for clock arrivals that the          macro inputs out of their hold repair and      buffers at macro inputs against
+       extraction does not show, while limiting              gate, and the routed stage repairs hold on the 447, stop path 75.8 ps against
+       that repair to what the extraction asks               extraction at both corners with a 10 ps margin 66.1 ps), sign-off hold of
+       leaves endpoints near -40 ps, below the gate          in every run, then checks rules, antennas,     sdfec_1200_compact (run 23)
+       of -5 ps, so the flow stops before detailed           setup and hold
+       routing
+   C2  Outline trials on 3.0's flow keep its 447    medium   the hold repair is changed and proved on 3.0's runs/23_hold_repair_3_1.rst, then
+       macro-input hold buffers in the channels              outline first (run 20), and both outline       runs/24_outline_trials_3_1.rst
+       between the posterior macros, so they                 trials run with it                             (runs 21 and 22)
+       measure the clock estimate rather than the
+       outline
+   C3  The final cells and macros fill about 66% of medium   3.1 starts at 55% of its core, 3.0's           floorplan and utilization checks
+       a 3.1 core, not 55%, so the 46% targets and           synthesized netlist, with a placement density  of 3.1 in CI and make signoff,
+       a density of 0.62 fail every 3.1 layout               of 0.70 and its own check targets, while 1.0   each seen to fail once on a bad
+                                                             to 3.0 keep 46% and 0.62                       input (make test-checks)
+   C4  With the top's M8 straps every 20 um the     medium   the top's M8 plan for 3.1 has a strap of each  drop estimates of runs 21 and 22
+       rows above 43.21 um are fed from one side,            net every 15 um (VSS at 1.32 + 15k um, VDD at  with both plans, sign-off ir check
+       and a fit of 3.0's figures forecast 1.8 to            8.82 + 15k um), given in the integration notes of sdfec_1200_compact (run 23)
+       2.2% on VSS                                           and fed to the sign-off
+   C5  A die-area goal alone pins neither side,     medium   a locked band of 17,500 to 18,000 um2, width   frozen, goals and rebuilt checks
+       admits any smaller die, and 3.0's frozen              and height goals of 285.12 x 62.64 um, a       of sdfec_1200_compact in make
+       outline against 1.0's DEF no longer applies           frozen table that keeps 3.0's ports and pin    signoff, the floorplan check's
+                                                             order against 3.0's routed DEF, a pin step     outline item seen to fail at 4.49
+                                                             that keeps that order, the committed LEF under to 1 (make test-checks)
+                                                             the rebuilt check, and an aspect window of 4.5
+                                                             to 5.0 in the floorplan check
    === ============================================ ======== ============================================== ==================================
