@@ -252,6 +252,48 @@ scan_en changes only between the last shift edge and the capture edge and back, 
 The farthest pin is the scan enable of u_ctrl.edge_read_address[0] at every corner, the nearest that of the first axi_clk reset synchronizer stage (0.1 ps).
 A change of scan_en must therefore reach the block's pin at least 1,725 ps before the next clk edge at SS (10 ns less the setup slack), and no earlier than 305 ps after the clk edge at the block's clk pin at SS, which the clock latency of a top register that drives it usually provides.
 
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 in an outline of 285.12 x 62.64 um, 36.288 um shorter and 3.78 um lower than 3.0's, so a row of eight copies is 2,280.96 um long against 2,571.26 um.
+Its function, ports, registers and firmware interface are those of 3.0, and its pins stand on 3.0's edges in 3.0's order (``views/3.1/sdfec_pins.csv``), while their offsets follow the new outline.
+A 3.1 copy does not abut a 3.0 copy: its chain pins stand at y = 30.348 to 33.228 um, 1.92 um below 3.0's, and its height differs, so a row is built of one release only.
+The views are 3.0's set for the new outline (``views/README.rst``, Release 3.1), with the netlist and the SDC of each mode committed beside the abstract and the Liberty views, and the GDS and the SPEF of each corner given by their digests.
+``views/3.1/sdfec_spares.csv`` is its spare list, with 145 clusters in other places than 3.0's.
+
+.. table:: Two copies of release 3.1 (``make compact-checks``), with those of 3.0 in brackets
+
+   =================================== ===================================================
+   Figure                              Release 3.1 (3.0)
+   =================================== ===================================================
+   chain setup at SS, Liberty          +429.2 ps, depth[0] (+361.2 ps)
+   chain hold at FF, Liberty           +93.3 ps, estimate[4] (+109.1 ps)
+   east clk after the west copy's      at most 93.2 ps (109.0 ps)
+   east clk before the west copy's     at most 429.2 ps (361.2 ps)
+   flat against Liberty                within 1.7 ps (1.8 ps)
+   views against flat timing of a copy 1.8, 1.1 and 1.0 ps at SS, TT and FF (2.2, 2.8, 2.6)
+   abutment                            21 of 21 chain pins, rows, rails and straps
+   =================================== ===================================================
+
+The top's M8 plan for a row of 3.1 copies is a horizontal strap of each net every 15 um, VSS at y = 1.32 + 15k um and VDD at y = 8.82 + 15k um from the copies' south edge, each dropping onto the block's M7 straps where it crosses them.
+The plan is the same read from the north edge, VSS 1.32 um inside it and VDD 8.82 um inside it, so it does not depend on the copies' orientation.
+3.0's plan of a strap every 20 um leaves the rows above the VSS strap at 43.21 um fed from one side on this die.
+
+.. table:: Workload power and static drop at TT (0.7 V), sign-off of run 23 with the 15 um plan and of run 19 with the 20 um plan
+
+   ======================= ============== ==============
+   Figure                  Release 3.1    Release 3.0
+   ======================= ============== ==============
+   power in the workload   109.2 mW       109.8 mW
+   current on VDD and VSS  about 156 mA   about 157 mA
+   static drop, VDD        0.87%          1.25%
+   static drop, VSS        0.92%          1.11%
+   ======================= ============== ==============
+
+The block draws the current of 3.0 from 16.3% less area, so a top's mesh carries about a fifth more current per um2 over a row of 3.1 copies.
+With the 15 um plan the block takes at most 0.92% of the 2% limit, which leaves 1.08% to the top's own mesh, more than 3.0 left with its plan.
+Like every macro figure, these rest on the macros' typical-only Liberty views.
+
 Resets
 ------
 
@@ -264,5 +306,6 @@ Power
 The block's supply pins are its vertical M7 straps, 0.544 um wide at a pitch of 5.4 um for each net, for the top's M8 and M9 mesh to drop onto.
 The drop was measured with the top's horizontal M8 straps every 20 um for each net (VDD at y = 13.21 + 20k um, VSS 10 um off it), fed at every crossing with a block strap.
 At that pitch the block's static drop is 1.35% on VDD and 1.08% on VSS (run 5 in the run table, and the release run), so a top with M8 straps no sparser leaves 0.65% of the 2% limit to its own mesh.
+A row of release 3.1 copies takes the plan of section Release 3.1, with straps every 15 um.
 The memory macros' power rests on their typical-only views, so these figures are estimates.
 M8 and M9 are free over the block.

@@ -680,3 +680,84 @@ The gate enables are the port enables' own registers or the registered read term
 
 At sign-off (run 19) setup at SS has +11.0 ps, hold +7.3 ps at SS and +9.2 ps at FF, and the workload takes 109.80 mW against the goal of 112 mW.
 The layout has 50,226 cells, 12.9% of them SLVT, against 48,388 and 8.3% in 2.1, because the routed repair of 3.0 and its extra hold buffers take more and faster cells.
+
+Compact outline (release 3.1)
+-----------------------------
+
+Release 3.1 is release 3.0 in a smaller outline, for a top that wants its row of eight copies shorter.
+Its RTL is 3.0's patched source with no patch of its own, copied by make to ``build/compact/src``, so ports, registers, clocks, modes, constraints, budgets, memory clock gates, pin names and pin order are those of 3.0 (``interface.rst``, Release 3.0).
+It is laid out in full from synthesis by 3.0's flow with the files of ``compact/flow/`` in place of those of the same name (``make compact``, folder ``build/compact``), and signed off as ``sdfec_1200_compact``, with 3.0's limits, a die of 17,500 to 18,000 um2 and a workload power of at most 112 mW.
+
+Sizes
+~~~~~
+
+3.0's final layout leaves the far ends of both wings nearly empty, because the column buses draw each wing's lanes towards the spine, while its cells and macros fill 55.5% of its core at the end.
+3.1 keeps the slot a row, with its aspect between 4.5 and 5.0 and its long side west to east, and takes the die of about 17,900 um2 that routes (``runs/24_outline_trials_3_1.rst``).
+
+.. table:: Outline and targets of 3.1 against 3.0
+
+   =================================== ======================== ========================
+   Figure                              Release 3.0              Release 3.1
+   =================================== ======================== ========================
+   die                                 321.408 x 66.42 um       285.12 x 62.64 um
+   die area                            21,348 um2               17,860 um2 (-16.3%)
+   aspect                              4.84                     4.55
+   core                                317.952 x 64.26 um       281.664 x 60.48 um
+   synthesized cells and macros        9,396 um2, 46.0%         9,396 um2, 55.2%
+   starting utilization target         46%                      55%
+   free core beside the macros' halos  15,783 um2               12,387 um2
+   placed cells and taps, mean density 6,967 um2, 0.44          6,943 um2, 0.56
+   placement density target            0.62                     0.70
+   final cells, taps and macros        55.5%                    65.0%
+   =================================== ======================== ========================
+
+The width is 165 sites of 1.728 um and the height 2.16 um of margins and 112 pairs of rows.
+The utilization target is the synthesized netlist's share of the core, which the floorplan and utilization checks hold within one point.
+The density target stands 1.25 times above the placed cells' mean share of the free core, against 1.41 times in 3.0, because the timing-driven placement must still draw the lanes towards the spine and the denser rows give it less room.
+Every other size is derived from the die by the floorplan scripts, which find each object by query: the macro columns and channels from the middle of the core, the pins from the posterior macros' spans and the die's edges, the chain strips and lane regions from the core and the macros, the grid from the core's origin and the spare lattice from the core.
+
+The timing-driven placement drew one register of lane 16 across the middle of the block in the first layout, where the floorplan check keeps each wing's lanes on their own side of the column bus.
+``compact/flow/place_detail.tcl`` therefore moves any lane cell beyond the middle back to 1 um short of it before legalization.
+
+Hold repair at the macro inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before routing the tree's estimate clocks the gated branches of posterior macros 5 to 7 about 60 ps later than the extraction does, so a hold repair there pads their write data for delays that the routed layout does not need (``runs/21_hold_and_stop_path.rst``).
+3.1 therefore repairs hold at the 1,544 data, address and enable inputs of the ten macros on the routed extraction alone.
+The placement repair and the global-route stage report the worst hold at those inputs, then leave them out of their hold repair and of the gate before detailed routing, in their own session (``compact/flow/macro_inputs.tcl``).
+The routed stage (``compact/flow/fill.tcl``) extracts the layout and repairs hold at both corners to a margin of 10 ps and setup to 12 ps, routing the changed nets again and extracting again after each round, then checks routing rules and antennas and stops unless setup and hold are met.
+The margin covers the difference between the flow's extraction and the sign-off's, which was 6.4 ps at the worst macro input of run 20.
+
+On 3.0's outline (run 20) this left 145 hold buffers at the macro inputs against 447 in 3.0 and 225 in 2.1, and the stop path 75.8 ps against 66.1 ps (``runs/23_hold_repair_3_1.rst``).
+
+Grid and static drop
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps 3.0's layers and pitches, with M7 straps every 5.4 um for each net as the block's supply pins.
+The sign-off feeds the grid where the top's M8 straps cross the block's M7 straps.
+3.0's plan of a strap of each net every 20 um leaves the rows above the top VSS strap at 43.21 um fed from one side on a die of 62.64 um, and raised the estimated VSS drop by about 0.3 points in the outline trials.
+The top's plan for a row of 3.1 copies is therefore a strap of each net every 15 um, VSS at 1.32 + 15k um and VDD at 8.82 + 15k um, which is the same plan seen from the north or the south edge (``integration.rst``, Release 3.1).
+
+Results
+~~~~~~~
+
+.. table:: Release 3.1 (run 23) against release 3.0 (run 19)
+
+   ==================================== =================== ===================
+   Figure                               Release 3.0         Release 3.1
+   ==================================== =================== ===================
+   setup at SS, sign-off                +11.0 ps            +26.1 ps
+   hold at FF, sign-off                 +9.2 ps             +5.4 ps
+   hold buffers at macro inputs         447                 82
+   stop path, flow's extraction         66.1 ps             109.0 ps
+   static drop, VDD and VSS             1.25%, 1.11%        0.87%, 0.92%
+   clk insertion and skew at SS         247 ps, 55 ps       244 ps, 40 ps
+   workload power                       109.8 mW            109.2 mW
+   placed cells, SLVT share             50,226, 12.9%       47,565, 10.4%
+   spare clusters                       146                 145
+   ==================================== =================== ===================
+
+The figures are those of ``runs/25_compact_layout.rst``, with the drop of 3.0 on its plan of 20 um and that of 3.1 on its plan of 15 um.
+Hold at FF is the least margin, 5.4 ps at posterior 1's read enable, while the flow's extraction put the worst hold at 10.0 ps after the routed repair.
+The stop path gains 43 ps, since the hold buffers that held it back in 3.0 are no longer put in before routing, and the lanes keep the grade's worst setup path at sign-off.
+The spare plan of 2.1 is placed again with its 10 um reach and gives 145 clusters, and the clock structure is 3.0's, with the chain registers within 13 ps.
