@@ -1,24 +1,26 @@
 Releases
 ========
 
-Hiiumaa-SDFEC has six releases, each laid out in the slot of release 1.0 in the row, with the outline, pins and pin order of 1.0.
+Hiiumaa-SDFEC has seven releases.
+Releases 1.0 to 3.0 are laid out in the slot of release 1.0 in the row, with the outline, pins and pin order of 1.0, and release 3.1 in a smaller outline of its own, with 3.0's pin order.
 Release 1.0 is the design at 1.0 GHz, and release 1.1 adds the LAST_STATUS register to it as an ECO on its routed database.
-Release 2.0 is the 1.2 GHz speed grade, release 2.1 the grade with spare cells in its base layers, release 2.2 the first metal-only fix on those spares, and release 3.0 the grade's next base layer, with its memory clocks gated.
-Each release has its own sign-off configuration, build folder and hand-off views, and ``make signoff`` rebuilds and signs off all six from a clean checkout.
+Release 2.0 is the 1.2 GHz speed grade, release 2.1 the grade with spare cells in its base layers, release 2.2 the first metal-only fix on those spares, release 3.0 the grade's next base layer, with its memory clocks gated, and release 3.1 release 3.0 in an outline 16.3% smaller.
+Each release has its own sign-off configuration, build folder and hand-off views, and ``make signoff`` rebuilds and signs off all seven from a clean checkout.
 Every figure in this section is that of the release's layout run in ``runs/README.rst``, whose record is named below, unless it names another run.
 
 .. table:: Releases
 
-   ======= ============================= ======= ====== ========================== ================ ==============
-   Release Configuration in ``signoff/`` Design  Layout Record in ``runs/``        Build folder     Views
-   ======= ============================= ======= ====== ========================== ================ ==============
-   1.0     ``sdfec.toml``                e718e97 run 5  ``10_release.rst``         ``build/flow``   ``views/``
-   1.1     ``sdfec_eco.toml``            429a9a1 run 6  ``11_eco_last_status.rst`` ``build/eco``    ``views/1.1/``
-   2.0     ``sdfec_1200.toml``           e6911c6 run 10 ``14_grade_layout.rst``    ``build/grade``  ``views/2.0/``
-   2.1     ``sdfec_1200_spare.toml``     22d3f95 run 15 ``16_spare_layout.rst``    ``build/spare``  ``views/2.1/``
-   2.2     ``sdfec_1200_eco.toml``       ea1852d run 16 ``18_freeze_eco.rst``      ``build/freeze`` ``views/2.2/``
-   3.0     ``sdfec_1200_lp.toml``        de17cc4 run 19 ``19_lp_layout.rst``       ``build/lp``     ``views/3.0/``
-   ======= ============================= ======= ====== ========================== ================ ==============
+   ======= ============================= ======= ====== ========================== ================== ==============
+   Release Configuration in ``signoff/`` Design  Layout Record in ``runs/``        Build folder       Views
+   ======= ============================= ======= ====== ========================== ================== ==============
+   1.0     ``sdfec.toml``                e718e97 run 5  ``10_release.rst``         ``build/flow``     ``views/``
+   1.1     ``sdfec_eco.toml``            429a9a1 run 6  ``11_eco_last_status.rst`` ``build/eco``      ``views/1.1/``
+   2.0     ``sdfec_1200.toml``           e6911c6 run 10 ``14_grade_layout.rst``    ``build/grade``    ``views/2.0/``
+   2.1     ``sdfec_1200_spare.toml``     22d3f95 run 15 ``16_spare_layout.rst``    ``build/spare``    ``views/2.1/``
+   2.2     ``sdfec_1200_eco.toml``       ea1852d run 16 ``18_freeze_eco.rst``      ``build/freeze``   ``views/2.2/``
+   3.0     ``sdfec_1200_lp.toml``        de17cc4 run 19 ``19_lp_layout.rst``       ``build/lp``       ``views/3.0/``
+   3.1     ``sdfec_1200_compact.toml``   b87cb96 run 23 ``25_compact_layout.rst``  ``build/compact``  ``views/3.1/``
+   ======= ============================= ======= ====== ========================== ================== ==============
 
 Release 1.0
 -----------
@@ -112,7 +114,20 @@ At SS the posterior macros are clocked 4 to 32 ps later than in 2.1, and at FF e
 The stop path keeps 85.6 ps of setup slack at placement against 155.0 ps, and its hd_ready paths keep 2.1's slack within 6 ps.
 On the final layout the stop path keeps 66.1 ps of setup slack at SS against 93.6 ps in 2.1 because six of those buffers lie on posterior 5's read address, while posterior 7's read enable keeps 96.7 ps against 93.6 ps.
 Its extra logic level at placement (8 cells against 7) is a second buffer that the timing-driven placement put on the abort term's 21-load net, and synthesis built the same cone in both releases.
-A next base spin would repair the macro inputs' hold on the routed layout's extraction and can register the abort term for each read group; neither fix was tried.
+Release 3.1 repairs the macro inputs' hold on the routed layout's extraction, and the abort term is still not registered for each read group.
+
+Release 3.1
+-----------
+
+Release 3.1 is release 3.0 in an outline of 285.12 x 62.64 um (17,860 um2 against 21,348 um2), for a top that wants its row of eight copies shorter (``doc/plan.rst``, Compact outline).
+Its RTL is 3.0's patched source with no patch of its own, its ports, registers, clocks, constraints, pin names and pin order are 3.0's, and it is laid out in full from synthesis by 3.0's flow with the files of ``compact/`` (``make compact``, folder ``build/compact``).
+The flow repairs hold at the macro inputs on the routed extraction alone, which the trial of run 20 proved on 3.0's outline (``runs/23_hold_repair_3_1.rst``), and the outline was chosen from the trials of runs 21 and 22 (``runs/24_outline_trials_3_1.rst``).
+``signoff/sdfec_1200_compact.toml`` signs it off, and its figures are those of run 23 (``runs/25_compact_layout.rst``), the layout of commit b87cb96, and of ``make compact-checks`` on it.
+Its views stand in ``views/3.1/``, with the netlist and the SDC of each mode, and the GDS and the SPEF of each corner given by their digests.
+
+Release 3.1 has 82 hold buffers at the macro inputs against 447 in 3.0, and its stop path keeps 109.0 ps against 66.1 ps.
+It has 145 spare clusters, and its SLVT share is 10.4%.
+A 3.1 copy does not abut a 3.0 copy, since its chain pins stand 1.92 um lower and its height differs (``doc/integration.rst``, Release 3.1).
 
 Targets and measured results
 ----------------------------
@@ -193,6 +208,43 @@ The slacks are at each release's own clocks, those of the first row.
    abutment                      pin for pin        21 of 21 chain pins      21 of 21 chain pins      21 of 21 chain pins      make check-abutment
    ============================= ================== ======================== ======================== ======================== ==========================
 
+.. table:: Targets and measured results, release 3.1
+
+   ============================= ================== ============================ ==========================
+   Target                        Limit              3.1, run 23                  Measured by
+   ============================= ================== ============================ ==========================
+   clk and axi_clk               as specified       0.833 ns, 1.666 ns           sign-off limits
+   cycles                        614, 176, 24, 2    517, 151, 20, 2              sign-off bench
+   setup at SS, func             0 ps               +26.1 ps                     sign-off
+   hold at FF, func              0 ps               +5.4 ps (+14.6 at SS)        sign-off
+   setup and hold, shift         0 ps               +436.0 ps, +5.4 ps           sign-off
+   output setup at SS            0 ps               +96.0 ps                     sign-off
+   output register insertion     about 260 ps (G1)  240.2 ps at SS               own output clock check
+   clock insertion, every corner 350 ps             244 ps at SS                 own clock check, sign-off
+   clock skew                    80 ps              24 ps (40 over flops)        sign-off, own clock check
+   chain register spread         25 ps              13 ps                        own clock check
+   static IR drop                2% per rail        0.87% VDD, 0.92% VSS         sign-off
+   SLVT share                    28% of cells       10.4%                        own check
+   routing layers                M1 to M7           M2 to M7, pins on M7         sign-off routing
+   DRC, LVS                      clean              clean, DRC on 173 of 203     sign-off, DRC draws
+                                                    windows
+   placed cells                  about 50,000       47,565                       sign-off
+   die                           17,500 to 18,000   285.12 x 62.64 um, 17,860    goals of sdfec_1200_compact
+                                 um2, 4.5 to 5:1    um2, 4.55 to 1
+   utilization                   55% at floorplan   55.7%, 65.0% final           own utilization check
+   line and branch coverage      90%                100%, 99.6%                  sign-off
+   mutants caught                26 of 30, 14 of 20 28 of 30, 20 of 20           sign-off
+   power in the workload         112 mW             109.2 mW                     sign-off
+   Liberty against flat timing   10 ps              1.8, 1.1, 1.0 ps (func and   make compact-checks
+                                                    shift)
+   two copies, chain setup       0 ps               +429.2 ps                    make compact-checks
+   two copies, chain hold        0 ps               +93.3 ps                     make compact-checks
+   clock offset between copies   none               93.2 ps late, 429.2 ps early make compact-checks
+   abutment                      pin for pin        21 of 21 chain pins          make compact-checks
+   spare clusters                about 100 (plan)   145                          own floorplan check
+   hold buffers at macro inputs  none               82 (3.0: 447)                make compact-records
+   ============================= ================== ============================ ==========================
+
 .. table:: Spare cells and engineering changes
 
    ========================= ================ ========== ================ ================== ================ ===================
@@ -221,7 +273,7 @@ Its layers are from ``eco/freeze/gds_compare.py`` on the 2.1 and 2.2 GDS.
 DRC windows
 -----------
 
-The DRC deck runs on a sample of 47 of the 231 windows of the die in each sign-off run, and the draw favours windows with many cells.
+The DRC deck runs on a sample of 47 of the 231 windows of the die in each sign-off run (41 of 203 on the die of 3.1), and the draw favours windows with many cells.
 Further draws were run on each release, with the results below.
 The 33 windows left on 1.1 hold fill and taps alone or lie under the memories, which are black boxes in the GDS.
 
@@ -241,6 +293,9 @@ The 33 windows left on 1.1 hold fill and taps alone or lie under the memories, w
    3.0     6     146 windows, every window that 85 windows               no judged marker ``runs/20_drc_windows_3_0.rst``
                  holds a memory clock gate
                  among them
+   3.1     13    173 of 203 windows, every      30 windows, 11 of them   no judged marker ``runs/26_drc_windows_3_1.rst``
+                 window that holds a memory     under macros of the
+                 clock gate among them          spine
    ======= ===== ============================== ======================== ================ =======================================
 
 Mutant survivors
@@ -318,7 +373,7 @@ The README lists the main targets, and the table below gives every target of the
    Target                           Result
    ================================ ======================================================================================
    ``make ci``                      the test command: the benches of 1.0 and 1.1 by ``signoff``; for the grade and for
-                                    release 3.0 the bench, mutants and coverage; for release 3.0 its flow through
+                                    release 3.0 the bench, mutants and coverage; for release 3.1 its flow through
                                     placement with the floorplan and scan check and the spare items, its placed checks,
                                     the early sign-off run on its placed database and equivalence of its placed netlist;
                                     for release 2.2 its bench and unit tests on the patched RTL and the timing-model step
@@ -369,21 +424,34 @@ The README lists the main targets, and the table below gives every target of the
    ``make lp-check-liberty-shift``  3.0's shift models against flat shift timing of one copy (``views/README.rst``)
    ``make lp-records-hold``         the hold paths at the posterior macros and the stop path of 2.1 and 3.0, into
                                     ``build/lp/reports/hold_stop`` (``runs/21_hold_and_stop_path.rst``)
-   ``make signoff``                 the whole flow, the ECO, the grade, releases 2.1, 2.2 and 3.0 and the views of all
-                                    six, then ``signoff run`` on ``signoff/sdfec.toml``, ``signoff/sdfec_eco.toml``,
+   ``make compact``                 release 3.1: 3.0's patched sources and flow in the outline of 3.1, with the hold of
+                                    the macro inputs repaired on the routed extraction, to GDS, in ``build/compact``
+                                    (``doc/plan.rst``, Compact outline)
+   ``make compact-views``           the hand-off views of 3.1, its netlist, SDC, spare list and the digests of its GDS and
+                                    SPEF into ``views/3.1/``
+   ``make compact-checks``          the project's own checks on the 3.1 layout, as ``make lp-checks`` with 3.1's targets
+   ``make compact-records``         the unit paths, the check memory's column, the stop path and the hold buffers at the
+                                    macro inputs of a 3.1 layout (``COMPACT_BUILD``) or of 3.0's
+                                    (``COMPACT_RECORD_BASE=1``), into ``reports/records`` of its folder
+   ``make compact-route-global``    a 3.1 layout through global route with its congestion map, for an outline trial
+                                    (``COMPACT_BUILD``, ``COMPACT_DIE``)
+   ``make signoff``                 the whole flow, the ECO, the grade, releases 2.1 to 3.1 and the views of all seven,
+                                    then ``signoff run`` on ``signoff/sdfec.toml``, ``signoff/sdfec_eco.toml``,
                                     ``signoff/sdfec_1200.toml``, ``signoff/sdfec_1200_spare.toml``,
-                                    ``signoff/sdfec_1200_eco.toml`` and ``signoff/sdfec_1200_lp.toml`` two at a time (logs
-                                    in ``build/signoff-logs``), ``make checks``, ``make eco-checks``, ``make equiv-eco``,
-                                    ``make grade-checks``, ``make spare-checks``, ``make freeze-checks``,
-                                    ``make equiv-freeze``, ``make lp-checks``, ``make lp-units-test`` and
-                                    ``make lp-gate-check-test``
+                                    ``signoff/sdfec_1200_eco.toml``, ``signoff/sdfec_1200_lp.toml`` and
+                                    ``signoff/sdfec_1200_compact.toml`` two at a time (logs in ``build/signoff-logs``),
+                                    ``make checks``, ``make eco-checks``, ``make equiv-eco``, ``make grade-checks``,
+                                    ``make spare-checks``, ``make freeze-checks``, ``make equiv-freeze``,
+                                    ``make lp-checks``, ``make lp-units-test``, ``make lp-gate-check-test`` and
+                                    ``make compact-checks``
    ``make test-checks``             each own check run once on an input made bad on purpose, which it must fail
    ================================ ======================================================================================
 
-CI runs the placed-flow checks, the early sign-off and the placed-netlist equivalence on release 3.0, which until release 3.0 ran on 2.1.
-The flow of 3.0 is 2.1's with the spare step and adds the memory clock gates and the spare top-up, and 2.1's layout is frozen as the base of 2.2.
-The one placement of 3.0 therefore covers the grade's flow, the spare step, the gate step and their checks within CI's time, and ``make signoff`` still rebuilds and signs off 2.0 and 2.1 in full.
-The sign-off's gate-level runs, power, DRC draw and layout checks of all six releases, and the own checks on the routed layouts, run in ``make signoff`` alone.
-CI runs its parts in six lanes, each a serial make with its log in ``build/ci-logs``, after the patched sources and the folder of 3.0 are made, so that no target is built by two lanes.
-3.0's synthesis and placement take 8 threads and run beside its bench, mutants and coverage and the grade's, each signed off at ``-j 3``; the placed checks and the released benches follow placement, and the last unit benches and the macro clock checker's runs follow the placed checks.
+CI runs the placed-flow checks, the early sign-off and the placed-netlist equivalence on release 3.1, which until release 3.1 ran on 3.0 and before it on 2.1.
+The flow of 3.1 is 3.0's in its own outline, with its own utilization and density targets and the pin and lane steps of ``compact/flow/``, and the layouts of 2.1 and 3.0 are frozen as released.
+The one placement of 3.1 therefore covers the grade's flow, the spare step, the gate step, the outline of 3.1 and their checks within CI's time, and ``make signoff`` still rebuilds and signs off 2.0 to 3.0 in full.
+The sign-off's gate-level runs, power, DRC draw and layout checks of all seven releases, and the own checks on the routed layouts, run in ``make signoff`` alone.
+CI runs its parts in six lanes, each a serial make with its log in ``build/ci-logs``, after the patched sources and the folder of 3.1 are made, so that no target is built by two lanes.
+3.1's synthesis and placement take 8 threads and run beside its bench, mutants and coverage and the grade's, each signed off at ``-j 3``; the placed checks and the released benches follow placement, and the last unit benches and the macro clock checker's runs follow the placed checks.
 From a clean clone of commit edfa46a with an empty build folder and home, ``.ci/run`` passed in 5 min 15 s, against 19 min 36 s for the serial rule at commit 6b65c9b.
+From a clean clone of commit 8db227b, with 3.1's placed flow, it passed in 10 min 46 s while three DRC draws took six of the machine's cores beside it; its lanes took 1 min 38 s (placement), 5 min 26 s (placed checks), 9 min 12 s (3.0's bench, mutants and coverage), 8 min 5 s (the grade's), 7 min 31 s (released benches) and 3 min 39 s (unit benches).
