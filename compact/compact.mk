@@ -66,12 +66,14 @@ compact:
 # 3.0's views, then the netlist, the SDC of each mode with a header that names its maker, and the
 # digests of the GDS and the SPEF of each corner, whose files are too large to commit
 COMPACT_HANDOFF := $(COMPACT_BUILD)/handoff
-COMPACT_DIGESTED := sdfec.gds sdfec_SS.spef sdfec_TT.spef sdfec_FF.spef
+COMPACT_SPEF_DIGESTED := sdfec_SS.spef sdfec_TT.spef sdfec_FF.spef
 
 compact-views:
 	$(COMPACT_MAKE) lp-views
 	{ echo "# SHA-256 of the hand-off files of release 3.1 that are not committed, written by make compact-views"; \
-	  cd $(COMPACT_HANDOFF) && sha256sum $(COMPACT_DIGESTED); } > $(COMPACT_HANDOFF)/sdfec_digests.txt.new
+	  echo "# the GDS's with the dates of its library and structure headers set to zero (scripts/gds_digest.py)"; \
+	  cd $(COMPACT_HANDOFF) && $(PYTHON) $(CURDIR)/scripts/gds_digest.py sdfec.gds && sha256sum $(COMPACT_SPEF_DIGESTED); } \
+	  > $(COMPACT_HANDOFF)/sdfec_digests.txt.new
 	@mv $(COMPACT_HANDOFF)/sdfec_digests.txt.new $(COMPACT_HANDOFF)/sdfec_digests.txt
 	@mkdir -p $(COMPACT_HANDOFF)/views
 	for mode in func shift; do \
