@@ -321,6 +321,10 @@ Each release run is ``make signoff`` from a clean clone of the commit named, wit
    ======= ====================== ============================================== ============ =======================================
    Commit  Releases               Verdicts                                       Time         Record
    ======= ====================== ============================================== ============ =======================================
+   ca9d9c5 all seven, empty home  SIGNOFF PASS on 1.0 (29 checks passed), 1.1,   215 min 22   ``runs/25_compact_layout.rst``,
+                                  2.0, 2.1, 3.0 and 3.1 (30 each), SIGNOFF OPEN  s, exit 0    Release run
+                                  on ``signoff/sdfec_1200_eco.toml`` (29 checks
+                                  passed, the frozen M1 item open)
    edfa46a all six, empty home    SIGNOFF PASS on 1.0 (29 checks passed), 1.1,   70 min 2 s,  ``runs/22_shift_views_3_0.rst``,
                                   2.0, 2.1 and 3.0 (30 each), SIGNOFF OPEN on    exit 0       Release run
                                   ``signoff/sdfec_1200_eco.toml`` (29 checks
@@ -345,6 +349,13 @@ Each release run is ``make signoff`` from a clean clone of the commit named, wit
                                   each)                                                       run
    e718e97 1.0                    SIGNOFF PASS on 1.0 (29)                       27 min 38 s  ``runs/10_release.rst``
    ======= ====================== ============================================== ============ =======================================
+
+In the run of ca9d9c5 every own check and unit bench passed on all seven layouts, ``make compact-checks`` among them.
+The final DEFs of 2.0, 2.1, 2.2, 3.0 and 3.1 came out byte-equal to runs 10, 15, 16, 19 and 23 (c0b702a570d0, b8eb90204df4, 557e819d6a6c, db8d15141b8f and 8a474cc67220).
+The run took 215 min, with DRC draws of 3.1 on six cores beside it for its first 90 min.
+It left one file changed, ``views/3.1/sdfec_digests.txt``, because the GDS writer stamps the time into the GDS headers, so the GDS's digest changed while the SPEF digests did not.
+Commit fa5a031 takes the GDS's digest with those dates set to zero; in the same clone, brought to fa5a031, ``make compact-views`` then left the checkout clean and ``signoff run signoff/sdfec_1200_compact.toml --only rebuilt`` passed 12 of 12.
+``make test-checks`` then passed 17 of 17 in the same clone, the two cases of 3.1 among them.
 
 In the run of edfa46a every own check and unit bench passed on all six layouts, with ``make equiv-eco``, ``make equiv-freeze``, ``make lp-units-test``, ``make lp-gate-check-test`` and the shift models' Liberty check of 3.0, and ``make test-checks`` then passed 15 of 15 in the same clone.
 The final DEFs of 2.0, 2.1, 2.2 and 3.0 came out byte-equal to runs 10, 15, 16 and 19, every committed view equal to the rebuilt one (3.0's ``rebuilt`` check 9 of 9, the three shift models among them), and the checkout stayed clean.
