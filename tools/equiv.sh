@@ -60,6 +60,17 @@ real=$(realpath "$work")
 start=$(date +%s)
 (cd "$real" && timeout $((EQUIV_WALL + 300)) eqcheck --config job.yaml) > "$work/eqcheck.out" 2>&1
 status=$?
+
+# no answer (exit 2) is not a pass. It came once for 3.1's placed netlist in CI, with other lanes
+# loading the machine, where the same job proved equivalence in 45 s alone, so the job runs once
+# more and only that run's answer counts; both outputs are kept.
+if [ $status -eq 2 ]; then
+  first=$(grep -o 'Verdict: .*' "$work/eqcheck.out" | tail -n 1 | cut -c10-)
+  echo "equiv $name: no answer in $(( $(date +%s) - start )) s (${first:-no verdict line}), running the job once more"
+  mv "$work/eqcheck.out" "$work/eqcheck_first.out"
+  (cd "$real" && timeout $((EQUIV_WALL + 300)) eqcheck --config job.yaml) > "$work/eqcheck.out" 2>&1
+  status=$?
+fi
 seconds=$(( $(date +%s) - start ))
 verdict=$(grep -o 'Verdict: .*' "$work/eqcheck.out" | tail -n 1 | cut -c10-)
 case $status in
