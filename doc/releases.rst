@@ -465,4 +465,4 @@ The sign-off's gate-level runs, power, DRC draw and layout checks of all seven r
 CI runs its parts in six lanes, each a serial make with its log in ``build/ci-logs``, after the patched sources and the folder of 3.1 are made, so that no target is built by two lanes.
 3.1's synthesis and placement take 8 threads and run beside its bench, mutants and coverage and the grade's, each signed off at ``-j 3``; the placed checks and the released benches follow placement, and the last unit benches and the macro clock checker's runs follow the placed checks.
 From a clean clone of commit edfa46a with an empty build folder and home, ``.ci/run`` passed in 5 min 15 s, against 19 min 36 s for the serial rule at commit 6b65c9b.
-From a clean clone of commit 8db227b, with 3.1's placed flow, it passed in 10 min 46 s while three DRC draws took six of the machine's cores beside it; its lanes took 1 min 38 s (placement), 5 min 26 s (placed checks), 9 min 12 s (3.0's bench, mutants and coverage), 8 min 5 s (the grade's), 7 min 31 s (released benches) and 3 min 39 s (unit benches).
+From a clean clone of commit 8db227b, with 3.1's placed flow, it passed in 10 min 46 s while three DRC draws took six of the machine's cores beside it, and from a clean clone of commit 005dbc8 in 14 min 2 s on an otherwise idle machine, where the placed netlist's equivalence gave no answer in 199 s beside the other lanes and proved equivalent in its second run (a clone of 8e89d43, without that second run, failed CI on it); the lanes of the run of 8db227b took 1 min 38 s (placement), 5 min 26 s (placed checks), 9 min 12 s (3.0's bench, mutants and coverage), 8 min 5 s (the grade's), 7 min 31 s (released benches) and 3 min 39 s (unit benches).
