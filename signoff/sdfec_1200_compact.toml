@@ -126,8 +126,8 @@ min = 62.63
 max = 62.65
 
 # hand-off views of release 3.1, written by make compact-views and committed under views/3.1/. The
-# GDS, the SPEF of each corner and the netlist are compared by their digests in sdfec_digests.txt,
-# since the layout's full files are rebuilt from the committed sources rather than committed
+# GDS and the SPEF of each corner are compared by their digests in sdfec_digests.txt, since they are
+# rebuilt from the committed sources rather than committed
 
 [[rebuilt]]
 committed = "views/3.1/sdfec.lef"
@@ -156,6 +156,10 @@ built = "$flow/handoff/sdfec_shift_TT.lib"
 [[rebuilt]]
 committed = "views/3.1/sdfec_shift_FF.lib"
 built = "$flow/handoff/sdfec_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/3.1/sdfec.v"
+built = "$flow/handoff/sdfec.v"
 
 [[rebuilt]]
 committed = "views/3.1/sdfec_pins.csv"
