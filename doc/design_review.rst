@@ -24,10 +24,12 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
    4   A clock gate closed by an idle controller    high     the clock gate wrapper opens while its         own four-state check (control
        hides the synchronous reset from the egress           domain's reset is asserted                     outputs known after reset), bench
        registers                                                                                            run reset_core
-   5   A core reset or a framing error in mid-load  high     framing by count, llr_last required on beat    bench runs framing and reset_core,
-       joins two codewords or leaves stale columns,          23, discard up to and including the next       model framing test
-       so the flags no longer match the hard                 llr_last, the slot stays free, the loading
-       decisions                                             flags are rebuilt
+   5   A core reset or a framing error in mid-load  high     framing by count from beat 0 after a reset,    bench runs framing and reset_core,
+       joins two codewords or leaves stale columns,          llr_last required on beat 23, a codeword cut   model framing test
+       so the flags no longer match the hard                 by a reset dropped by the early-last rule,
+       decisions                                             discard after a late last up to and including
+                                                             the next llr_last, the slot stays free, the
+                                                             loading flags are rebuilt
    6   A port accepts a beat on the edge at which   high     ready and valid registers cleared from the     bench runs reset_core and
        its logic takes reset, and AXI writes reach           synchronizer's second stage ahead of the       reset_axi with handshake timing
        the core while it is in reset                         domain, core offsets withheld during a core    assertions

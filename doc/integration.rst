@@ -297,8 +297,13 @@ Like every macro figure, these rest on the macros' typical-only Liberty views.
 Resets
 ------
 
-rst_n and axi_rst_n are asynchronous and may be driven by the top's reset controller without synchronization.
-After a core reset, including power-up, the ingress discards LLR beats up to and including the next beat with llr_last, so the equalizer must frame its stream with llr_last from the start.
+rst_n and axi_rst_n are asynchronous and may be driven by the top's reset controller without synchronization, provided that each is held low for the minimum given in ``doc/interface.rst``, section Resets.
+At power-up rst_n must stay low for at least two clk cycles per copy of the row after the clocks start, 16 cycles for eight copies.
+The chain registers take no reset and are flushed from the west end at two cycles per copy, so a copy that leaves reset sooner can load its held estimate from their power-up content.
+The AXI master that drives the port must be reset with axi_rst_n, as the same section requires.
+
+After a core reset, including power-up, the ingress loads from beat 0, so the equalizer may start a stream at beat 0 at any time after the reset.
+A codeword in flight when rst_n falls is lost, and if the equalizer goes on sending its remaining beats, they count one framing error.
 
 Power
 -----

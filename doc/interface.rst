@@ -67,21 +67,22 @@ LLR input
 A codeword arrives as 24 beats.
 Beat k carries block column k, and llr_data[6j+5:6j] is the LLR of bit 64k + j.
 llr_last must be asserted on beat 23 and on no other beat.
+llr_valid may fall before its beat is accepted, and only a beat presented at an edge with llr_valid and llr_ready high is taken.
 
 The ingress frames by count.
-It is either loading (counting beats 0 to 23 into the free slot) or discarding.
+It is either loading (counting beats 0 to 23 into the free slot) or discarding, and it starts loading at beat 0 after every core reset, power-up included.
 
 - A beat with llr_last on beat 23 completes the codeword, which is decoded in its turn.
 - A beat with llr_last on beat 0 to 22 (early last) drops the partial codeword and counts one framing error. The next beat is beat 0.
 - Beat 23 without llr_last (late or missing last) drops the codeword, counts one framing error and starts discarding.
 - While discarding, every beat is accepted and dropped, up to and including the next beat with llr_last. The beat after it is beat 0.
-- After a core reset the ingress starts discarding, and counts no error.
+- A codeword that a core reset cuts in mid-load is lost. Its remaining beats, if they are sent after the reset, arrive as fewer than 24 beats ending with llr_last, so the early-last rule drops them and counts one framing error.
 
 A dropped codeword leaves its slot free, and nothing of it reaches the decoder or the output.
 
 llr_ready is high in a cycle exactly when all of the following hold:
 
-- the core's port clear and domain reset are inactive;
+- the core's port clear and domain reset were inactive in the cycle before;
 - the ingress is discarding, or a slot is free for loading;
 - the decoder does not write the posterior memory in the next cycle, in which the beat would be written.
 
@@ -98,6 +99,7 @@ Beat k (0 to 19) carries the hard decisions of block column k, with hd_data[j] t
 Beat 20 is the status beat and carries hd_last.
 Codewords leave in the order in which their beat 23 was accepted.
 hd_ready can be held low for any time, and the readout then waits, and with it the decoder.
+Once hd_valid is high, it stays high with hd_data and hd_last unchanged until the beat is accepted, except in a core reset.
 
 .. table:: Status beat
 
@@ -136,8 +138,9 @@ A transfer presented at the inputs before edge k appears at the outputs after ed
    chain_e_iterations   chain_w_iterations + own iterations, saturated at 255
    ==================== =======================================================================
 
-The copy's own depth and iterations are those of its latest finished codeword, taken in the cycle in which the status beat is first presented (hd_valid and hd_last high), and held until the next status beat.
-They are 0 after a core reset until the first status beat, and are forced to 0 while the core's port clear or domain reset is asserted.
+The copy's own depth and iterations are those of its latest finished codeword.
+They are loaded at the edge that ends the first cycle in which the status beat is presented (hd_valid and hd_last high), held until the next status beat, and taken by the exit registers at the edge after the load.
+They are 0 after a core reset until the first status beat, and the exit registers take 0 for them from edge k + 2 of a core reset (section Resets) until the domain reset ends.
 Every transfer with chain_e_valid high therefore carries the latest codeword's values, not a sum over codewords, so eight copies reach at most 120 iterations.
 The outputs follow the inputs in every cycle, whatever chain_w_valid is.
 The entry and exit registers take no reset, and pass the chain through while the core is in reset.
@@ -179,8 +182,11 @@ Bits that no field names read 0 and ignore writes.
 TABLE word 2w + h holds the entries (w, 4h) to (w, 4h + 3) in bytes 0 to 3, for weight bin w and estimate bin 4h + b.
 An entry holds the cap in bits 3:0 and the depth request in bits 7:4.
 Writes to RW registers honour s_axi_wstrb by byte.
-The counters (kind RC) wrap at 2^32, count at the clk edge after the event, and are cleared by any write to their offset, whatever the strobes.
-A write to an unmapped offset, or a read from one, completes with SLVERR and read data 0.
+The counters (kind RC) are read, and cleared by any write to their offset, whatever the strobes.
+A read does not clear them.
+They wrap at 2^32 and count at the clk edge after the event.
+Every offset that the map does not list, those off the 4-byte grid included, is unmapped.
+A write to an unmapped offset, or a read from one, is answered at once with SLVERR and read data 0, also during a core reset.
 
 LAST_STATUS (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,7 +202,6 @@ A read returns the value before the edge that completes its address transfer.
 So a read whose address transfer completes at the edge that accepts a status beat returns the previous status, and the new one is read from the next access on.
 A read that completes its address transfer at the last edge before a core reset takes hold returns the status held then.
 A read that meets the reset waits until the reset ends, and then returns 0 unless a status beat has been accepted since.
-The offsets 0x091 to 0x09F other than 0x090 are unmapped, and are answered at once with SLVERR, also during a core reset.
 
 Resets
 ------
@@ -206,6 +211,8 @@ The port clear of a domain acts from the second synchronizer stage and the domai
 The AXI domain reset follows its port clear by one axi_clk cycle, and the core domain reset follows its port clear by two clk cycles, which is one axi_clk cycle.
 The port clear stays asserted until the domain reset ends.
 A reset of one domain leaves the other domain running.
+Each reset must be held low across at least three rising edges of its own clock, with that clock running.
+The synchronizers sample the resets at those edges alone, so a pulse between two edges, or one that ends before the clock runs, is not seen, and a short pulse on both resets can reset the core and not the AXI domain.
 
 .. table:: Reset timing, with the reset first sampled low at edge k of the domain's clock
 
@@ -225,10 +232,10 @@ With the reset first sampled high at edge m, the port clear and the domain reset
    ====================== =========================================================================
    Item                   Effect
    ====================== =========================================================================
-   llr_ready              low from the port clear until the domain reset ends
-   LLR beats              beats in the slots are lost, and the ingress starts discarding
+   llr_ready              low after edge k + 2 until edge m + 4
+   LLR beats              beats in the slots are lost, and the ingress starts loading at beat 0
    decoding               stops, both slots become free, flag banks are cleared
-   hd_valid, hd_last      low from the port clear, and a codeword in progress is not completed
+   hd_valid, hd_last      low after edge k + 2, and a codeword in progress is not completed. The codeword of a status beat is the 20 data beats before it, so data beats before those belong to a cut codeword
    chain outputs          keep following the inputs, with the own depth and iterations at 0
    estimate held          0
    counters               0
@@ -246,15 +253,18 @@ No access to a core-domain offset is left waiting for a response.
    ====================== =========================================================================
    Item                   Effect
    ====================== =========================================================================
-   AXI ready outputs      low from the port clear until the domain reset ends
-   bvalid, rvalid         low from the port clear, and an access in progress gets no response
-   rdata, rresp, bresp    0 from the port clear until the first response after the reset
+   AXI ready outputs      low after edge k + 2 until the domain reset ends
+   bvalid, rvalid         low after edge k + 2, and not at once, because the reset is synchronized. With axi_rst_n held low as required above, they are low before it ends. An access in progress gets no response
+   write at edge k + 2    acts (a counter clear there clears) and gets no response
+   rdata, rresp           0 after edge k + 2 until the first read response after the reset
+   bresp                  0 after edge k + 2 until the first write response after the reset
    AXI registers          take their reset values, so FREEZE (2.2) is 0 and counting resumes
    decoding               continues with the reset values of CONTROL, the thresholds and the table
    counters               unchanged
    LAST_STATUS (1.1)      unchanged
    ====================== =========================================================================
 
+axi_rst_n is the AXI reset of the slave port, and the AXI master that drives the port must be reset with it, because an access in progress at an AXI reset gets no response.
 An access can start in the first cycle after either reset ends: the first ready rises in the cycle after the valid is seen.
 
 Requests that meet
@@ -268,6 +278,7 @@ Requests that meet
    ingress write and decoder write              the decoder has priority. llr_ready is low for a cycle whose beat would meet a decoder write, so they never meet
    ingress write and readout read on a slot     a slot is free for loading only after its last readout read
    posterior read and write of one word         never in one cycle, by the schedule in the plan
+   CONTROL write and stop decision              before the lookup, the stop decision takes CONTROL at the edge that ends cycle 150 of the iteration, with the zero flags, and the status beat reports that cap. A write that completes at that edge or later is not seen by that iteration, an earlier one is, and the same holds for an AXI reset whose domain reset sets CONTROL back to 8
    table or threshold write and lookup          the lookup samples the thresholds at one clk edge and the table at the next. A write that completes at its edge or later is not seen, an earlier one is
    counter read while counting                  the read returns the value before the edge that completes the address transfer, which holds the events up to two clk edges earlier
    LAST_STATUS read and status beat at one edge the read returns the previous status (release 1.1)
@@ -399,3 +410,15 @@ Release 3.0
 Release 3.0 has the ports, clocks, reset rules, register map and cycle figures of release 2.2, FREEZE at 0x004 included, and the pins, pin order and outline of 2.1 and 2.2.
 It is a new base layer, in which FREEZE is part of the RTL and every spare cell is unused, and the clock pin of each memory port is gated by that port's own enable (``plan.rst``, section Gated memory clocks).
 The gates change no port, no register and no cycle count, so firmware written for 2.2 runs on 3.0 unchanged.
+
+Release 3.2
+-----------
+
+Release 3.2, the current base, is release 3.1 with the framing after a core reset and the cap of the status beat as described in the sections above.
+Its ports, pins, outline, clocks, register map and cycle figures are those of release 3.1, which has the function of release 3.0 in a smaller outline (``plan.rst``, section Compact outline (release 3.1)).
+Releases 1.0 to 3.1 differ from it in two points.
+
+- After a core reset, power-up included, the ingress of releases 1.0 to 3.1 starts discarding and counts no error, so it drops every beat up to and including the next beat with llr_last. When no codeword was cut by the reset, the first correctly framed codeword after it is dropped.
+- Releases 1.0 to 3.1 take the cap of the status beat at the edge after the stop decision's sample, in the stop cycle. A CONTROL write that completes exactly at the edge that ends cycle 150 of the last iteration, or an AXI reset whose domain reset sets CONTROL back at that edge, can then report a cap in the status beat, and so in LAST_STATUS, that did not stop the codeword.
+
+The mends add no port or register and change no cycle count.

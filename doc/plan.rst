@@ -121,8 +121,8 @@ No bubble is needed between layers.
 Layer r writes column c at 6 cycles after its second-pass read, and the next layer's first pass reads the same column at least 11 cycles after that write, for every column that two consecutive layers share (the base matrix above guarantees this margin with ascending order).
 The second pass needs the final minima from the first pass's last edge, which reach lane stage 2 one cycle ahead of the first edge of the second pass.
 
-The last read of an iteration is in cycle 143, its write in cycle 149 and its syndrome update is registered at the end of cycle 150.
-The stop decision is taken in cycle 150 from registered zero flags (see below), so the next read (layer 0 of the next iteration, or the first readout read) is presented in cycle 151.
+The last read of an iteration is in cycle 143 and its write in cycle 149.
+Its syndrome update, the zero flags and the cap-reached bit are registered at the edge that ends cycle 150, and the stop decision formed from them steers the next read (layer 0 of the next iteration, or the first readout read), which is presented in cycle 151 (see below).
 An iteration therefore takes exactly 151 cycles, against the budget of 176.
 
 .. table:: Cycle budgets
@@ -166,9 +166,10 @@ The governor maps the syndrome weight after iteration 1 and the equalizer's pre-
 - Each of the two values is put into a bin from 0 to 7, equal to the number of its seven thresholds that it reaches or exceeds (value >= threshold).
 - Table entry (weight bin, estimate bin) gives the cap in bits 3:0 and the depth request in bits 7:4. A cap of 0 acts as 1.
 
-Until the lookup, the cap is the default cap register.
+Until the lookup, the cap in force is the default cap of CONTROL.
 The lookup samples the thresholds and the held estimate at the end of cycle 153 of the codeword's decoding and the table at the end of cycle 154, and its cap is in force from cycle 155, which is cycle 4 of iteration 2.
-If that cap is 1, iteration 2 is abandoned before it writes anything, and the result is exactly that of iteration 1, with one iteration reported.
+The cap-reached bit samples the cap in force with the zero flags, at the edge that ends cycle 150 of each iteration, and the status beat reports the cap of that sample (``interface.rst``, section Requests that meet).
+If the looked-up cap is 1, iteration 2 is abandoned in cycle 155, in which the first readout read is presented, so it writes nothing, and the result is exactly that of iteration 1, with one iteration reported.
 A codeword that stops after iteration 1 still completes its lookup, so every status beat carries a depth request.
 
 Ingress and egress
@@ -182,7 +183,7 @@ During an iteration the decoder writes in 72 of 151 cycles, in four bursts of 18
 A decoded slot is read out by the swap: 20 reads of the information columns, whose sign bits go through a small egress buffer to the hard-decision port as 20 beats, followed by one status beat.
 The slot is free for loading once its last readout read is done.
 If the egress buffer is full, the readout waits.
-The next codeword's first read comes in the cycle after the last readout read if that codeword is fully loaded, and otherwise two cycles after its beat 23 is accepted.
+The next codeword's first read comes in the cycle after the last readout read if that codeword is fully loaded, and otherwise in the cycle after edge A + 1, where A is the edge that accepts its beat 23.
 A read and a write never meet on one address in one cycle: the ingress writes only a free slot, and within a slot the schedule above keeps every read at least 6 cycles from a write of the same word.
 
 Framing, llr_ready and the behaviour after errors and resets are specified in ``interface.rst``.
