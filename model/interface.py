@@ -84,11 +84,14 @@ class Beat:
 
 
 class Ingress:
-    def __init__(self):
+    # discard_after_reset keeps the rule of releases 1.0 to 3.1, which drop every beat after a core reset up to
+    # and including the first llr_last
+    def __init__(self, discard_after_reset=False):
+        self.discard_after_reset = discard_after_reset
         self.reset()
 
     def reset(self):
-        self.discarding = True
+        self.discarding = self.discard_after_reset
         self.beats = []
         self.errors = 0
 
@@ -113,9 +116,9 @@ class Ingress:
         return None
 
 
-def frame(events):
+def frame(events, discard_after_reset=False):
     # the epoch of a codeword counts the core resets before it
-    ingress = Ingress()
+    ingress = Ingress(discard_after_reset)
     epoch = 0
     codewords = []
     for event in events:

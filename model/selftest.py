@@ -291,27 +291,43 @@ def codeword_beats(label, last_at=23, length=24):
 
 
 def check_framing():
-    def survivors(events):
-        codewords, errors = interface.frame(events)
-        return [beats[0][0] for _, beats in codewords], errors
+    def survivors(events, discard_after_reset=False):
+        codewords, errors = interface.frame(events, discard_after_reset)
+        return [(epoch, beats[0][0]) for epoch, beats in codewords], errors
 
+    expect(survivors(codeword_beats("a") + codeword_beats("b")) == ([(0, "a"), (0, "b")], 0),
+           "first codeword after reset")
+    expect(survivors(codeword_beats("a", 5, 6) + codeword_beats("b")) == ([(0, "b")], 1), "early last")
+    expect(survivors(codeword_beats("a", 0, 1) + codeword_beats("b")) == ([(0, "b")], 1), "last on beat 0")
+    expect(survivors(codeword_beats("a", None) + codeword_beats("b") + codeword_beats("c")) == ([(0, "c")], 1),
+           "missing last")
+    expect(survivors(codeword_beats("a", 24, 25) + codeword_beats("b")) == ([(0, "b")], 1), "late last")
     sync = [Beat("sync", True)]
-    expect(survivors(codeword_beats("a") + codeword_beats("b")) == (["b"], 0), "first codeword after reset")
-    expect(survivors(sync + codeword_beats("a")) == (["a"], 0), "codeword after a sync beat")
-    expect(survivors(sync + codeword_beats("a", 5, 6) + codeword_beats("b")) == (["b"], 1), "early last")
-    expect(survivors(sync + codeword_beats("a", 0, 1) + codeword_beats("b")) == (["b"], 1), "last on beat 0")
-    expect(survivors(sync + codeword_beats("a", None) + codeword_beats("b") + codeword_beats("c"))
-           == (["c"], 1), "missing last")
-    expect(survivors(sync + codeword_beats("a", 24, 25) + codeword_beats("b")) == (["b"], 1), "late last")
-    expect(survivors(sync + codeword_beats("a", None, 30) + sync + codeword_beats("b")) == (["b"], 1),
+    expect(survivors(sync + codeword_beats("a")) == ([(0, "a")], 1), "sync beat as an early last")
+    expect(survivors(codeword_beats("a", None, 30) + sync + codeword_beats("b")) == ([(0, "b")], 1),
            "discarding past beat 23")
-    events = sync + codeword_beats("a") + codeword_beats("b", None, 10) + [RESET] + codeword_beats("c")
-    events += codeword_beats("d")
-    codewords, errors = interface.frame(events)
-    expect([(epoch, beats[0][0]) for epoch, beats in codewords] == [(0, "a"), (1, "d")] and errors == 0,
-           "reset in mid-load")
-    events = sync + codeword_beats("a", 3, 4) + [RESET]
-    expect(interface.frame(events)[1] == 0, "reset does not clear the framing error count")
+
+    # core resets, the counter cleared by each
+    events = codeword_beats("a") + [RESET] + codeword_beats("b") + codeword_beats("c")
+    expect(survivors(events) == ([(0, "a"), (1, "b"), (1, "c")], 0), "reset between codewords")
+    cut = codeword_beats("b")
+    events = codeword_beats("a") + cut[:10] + [RESET] + cut[10:] + codeword_beats("c")
+    expect(survivors(events) == ([(0, "a"), (1, "c")], 1), "reset in mid-load, remaining beats sent")
+    events = codeword_beats("a") + codeword_beats("b", None, 10) + [RESET] + codeword_beats("c")
+    expect(survivors(events) == ([(0, "a"), (1, "c")], 0), "reset in mid-load, remaining beats not sent")
+    events = codeword_beats("a", 3, 4) + [RESET]
+    expect(interface.frame(events)[1] == 0, "a core reset clears the framing error count")
+
+    # the rule of releases 1.0 to 3.1
+    expect(survivors(codeword_beats("a") + codeword_beats("b"), True) == ([(0, "b")], 0),
+           "first codeword after reset, discarding")
+    expect(survivors(sync + codeword_beats("a", 5, 6) + codeword_beats("b"), True) == ([(0, "b")], 1),
+           "early last after a sync beat, discarding")
+    events = sync + codeword_beats("a") + [RESET] + codeword_beats("b") + codeword_beats("c")
+    expect(survivors(events, True) == ([(0, "a"), (1, "c")], 0), "reset between codewords, discarding")
+    events = sync + codeword_beats("a") + cut[:10] + [RESET] + cut[10:] + codeword_beats("c")
+    expect(survivors(events, True) == ([(0, "a"), (1, "c")], 0),
+           "reset in mid-load, remaining beats sent, discarding")
 
 
 def check_chain():
