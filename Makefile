@@ -16,6 +16,7 @@ include lp/lp.mk
 include lp/records_hold.mk
 include lp/gate_check.mk
 include compact/compact.mk
+include mend/mend.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 
@@ -34,7 +35,7 @@ flow-ci: $(FLOW_BUILD)/synth/cells.txt $(FLOW_BUILD)/place/cells.txt $(FLOW_BUIL
 
 # equivalence of the synthesized and the placed netlist to the RTL
 .PHONY: equiv ci ci-function ci-eco ci-early ci-grade ci-grade-early ci-spare-early ci-model ci-units ci-units-eco ci-units-grade \
-  ci-freeze ci-units-freeze ci-freeze-model ci-lp ci-lp-early
+  ci-freeze ci-units-freeze ci-freeze-model ci-lp ci-lp-bench ci-lp-early
 
 equiv: equiv-synth equiv-placed
 
@@ -53,27 +54,27 @@ define ci_signoff
 	  || { echo "$(2): no clean SIGNOFF PARTIAL"; exit 1; }
 endef
 
-# releases 1.0 and 1.1 keep their benches, and the grade has the bench, mutants and coverage. The
-# flow through placement with its checks, the early sign-off and equivalence of the placed netlist
-# run on release 3.1, the grade's current base: its flow is 3.0's in a smaller outline with its own
-# utilization and density targets, and the layouts of 2.1 and 3.0 are frozen, so that a change of
-# the flow is seen where it still builds a layout.
+# releases 1.0 to 3.0 keep their benches, and the grade and release 3.2 have the bench, mutants and
+# coverage. The flow through placement with its checks, the early sign-off and equivalence of the
+# placed netlist run on release 3.2, the grade's current base: its flow is 3.1's, 3.0's in a smaller
+# outline, and the layouts of 2.1, 3.0 and 3.1 are frozen, so that a change of the flow is seen where
+# it still builds a layout.
 #
 # the parts run in lanes, each a serial make of its own with its log in build/ci-logs. Two makes
-# that build one folder at once corrupt it, so the patched sources and the folder of 3.0 are made
-# before the lanes start, and no target is built by two lanes. Synthesis and placement of 3.1 take
+# that build one folder at once corrupt it, so the patched sources and the folder of 3.2 are made
+# before the lanes start, and no target is built by two lanes. Synthesis and placement of 3.2 take
 # 8 threads, a sign-off run its -j and a unit bench's build 4. To keep CI within 14 threads, the
 # placed checks and the released benches start when placement ends, and the last unit benches when
 # the placed checks end.
 CI_LANES := place placed lp grade released units
-CI_LANE_place := compact-flow-ci
-CI_LANE_placed := compact-checks-placed ci-compact-early equiv-compact-placed
-CI_LANE_lp := ci-lp CI_CORES=3
+CI_LANE_place := mend-flow-ci
+CI_LANE_placed := mend-checks-placed ci-mend-early equiv-mend-placed
+CI_LANE_lp := ci-mend CI_CORES=3
 CI_LANE_grade := ci-grade CI_CORES=3
-CI_LANE_released := ci-function ci-eco ci-freeze ci-model ci-freeze-model ci-units ci-units-eco ci-units-grade
+CI_LANE_released := ci-function ci-eco ci-freeze ci-lp-bench ci-model ci-freeze-model ci-units ci-units-eco ci-units-grade
 CI_LANE_units := ci-units-freeze lp-units-test lp-gate-check-test
 
-ci: lp-source eco-source grade-source freeze-source compact-source compact-root
+ci: lp-source eco-source grade-source freeze-source mend-source mend-root
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@run_lane() { \
@@ -129,9 +130,12 @@ ci-grade-early: grade-place
 ci-spare-early: spare-place
 	$(call ci_signoff,--early $(SPARE_BUILD)/place/sdfec.def,ci-spare-early,signoff/sdfec_1200_spare.toml)
 
-# the locked 2.2 bench, mutants and coverage on the RTL of 3.0
+# the locked 2.2 bench, mutants and coverage on the RTL of 3.0, and its bench alone
 ci-lp: lp-source
 	$(call ci_signoff,--only $(CI_GRADE_CHECKS),ci-lp,signoff/sdfec_1200_lp.toml)
+
+ci-lp-bench: lp-source
+	$(call ci_signoff,--only $(CI_RELEASED_CHECKS),ci-lp-bench,signoff/sdfec_1200_lp.toml)
 
 ci-lp-early: lp-place
 	$(call ci_signoff,--early $(LP_BUILD)/place/sdfec.def,ci-lp-early,signoff/sdfec_1200_lp.toml)
@@ -181,12 +185,14 @@ handoff: $(HANDOFF_BUILT) $(HANDOFF_VIEWS)
 # change 2.2, the gated memory clocks of 3.0 and the compact outline of 3.1, two at a time with a
 # log each, then the project's own checks of what they do not measure. A sign-off run holds up to about 10 GB, and four at once
 # ran this 47 GB machine out of memory.
-SIGNOFF_CONFIGURATIONS := sdfec sdfec_eco sdfec_1200 sdfec_1200_spare sdfec_1200_eco sdfec_1200_lp sdfec_1200_compact
+SIGNOFF_CONFIGURATIONS := sdfec sdfec_eco sdfec_1200 sdfec_1200_spare sdfec_1200_eco sdfec_1200_lp sdfec_1200_compact \
+  sdfec_1200_mend
 SIGNOFF_PARALLEL := 2
 SIGNOFF_CORES := 6
 SIGNOFF_LOGS := build/signoff-logs
 
-signoff: final gds handoff eco eco-views grade grade-views spare spare-views freeze-views lp lp-views compact compact-views
+signoff: final gds handoff eco eco-views grade grade-views spare spare-views freeze-views lp lp-views compact compact-views \
+  mend mend-views
 	failed=0; pids=; running=0; mkdir -p $(SIGNOFF_LOGS); \
 	for name in $(SIGNOFF_CONFIGURATIONS); do \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$name.txt 2>&1 & pids="$$pids $$!"; \
@@ -208,4 +214,5 @@ signoff: final gds handoff eco eco-views grade grade-views spare spare-views fre
 	$(MAKE) lp-units-test || failed=1; \
 	$(MAKE) lp-gate-check-test || failed=1; \
 	$(MAKE) compact-checks || failed=1; \
+	$(MAKE) mend-checks || failed=1; \
 	exit $$failed

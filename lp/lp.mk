@@ -4,6 +4,8 @@ LP_BUILD := build/lp
 LP_SOURCE := $(LP_BUILD)/src
 LP_ROOT := $(LP_BUILD)/root
 LP_PATCH := lp/memory_clocks.patch
+# patches of a later release that builds in these targets, applied after 3.0's (mend/mend.mk)
+LP_EXTRA_PATCHES :=
 LP_VIEWS := views/3.0
 LP_FLOW := $(abspath $(LP_BUILD))
 # the release named in the spare list, and the folder of the two abutted copies; release 3.1
@@ -59,7 +61,7 @@ lp-source: $(LP_SOURCE)/files.f
 # patched copies of the RTL, the bench and the unit benches: 1.1's change, the grade's, FREEZE,
 # then the memory clock gates
 $(LP_BUILD)/stamps/source: FORCE
-	@$(STAMP) $@ $(ECO_PATCH) $(GRADE_PATCH) $(FREEZE_PATCH) $(LP_PATCH) $(RTL_SOURCES) $(FILELIST) tb/sdfec_tb.sv \
+	@$(STAMP) $@ $(ECO_PATCH) $(GRADE_PATCH) $(FREEZE_PATCH) $(LP_PATCH) $(LP_EXTRA_PATCHES) $(RTL_SOURCES) $(FILELIST) tb/sdfec_tb.sv \
 	  $(wildcard tests/units/*) $(wildcard lp/units/*) $(wildcard sim/*.v)
 
 $(LP_SOURCE)/files.f: $(LP_BUILD)/stamps/source
@@ -67,7 +69,7 @@ $(LP_SOURCE)/files.f: $(LP_BUILD)/stamps/source
 	@mkdir -p $(LP_SOURCE)/tests
 	cp -r rtl tb sim $(LP_SOURCE)/
 	cp -r tests/units $(LP_SOURCE)/tests/
-	for patch in $(ECO_PATCH) $(GRADE_PATCH) $(FREEZE_PATCH) $(LP_PATCH); do \
+	for patch in $(ECO_PATCH) $(GRADE_PATCH) $(FREEZE_PATCH) $(LP_PATCH) $(LP_EXTRA_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -d $(LP_SOURCE) < $$patch || exit 1; \
 	done
 	if [ -n "$$(ls lp/units 2> /dev/null)" ]; then cp lp/units/* $(LP_SOURCE)/tests/units/; fi

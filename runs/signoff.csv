@@ -94,6 +94,25 @@ sdfec_1200_lp,setup_slack_ns,0.011031
 sdfec_1200_lp,synth_cells,37886
 sdfec_1200_lp,timed_endpoints,38430
 sdfec_1200_lp,wire_length_um,519357
+sdfec_1200_mend,bench_chain_cycles,2
+sdfec_1200_mend,bench_codeword_cycles,517
+sdfec_1200_mend,bench_iteration_cycles,151
+sdfec_1200_mend,bench_swap_cycles,20
+sdfec_1200_mend,bench_workload_from_ns,169
+sdfec_1200_mend,bench_workload_to_ns,11498
+sdfec_1200_mend,cell_area_um2,7269.3
+sdfec_1200_mend,core_area_um2,17035
+sdfec_1200_mend,die_area_um2,17859.9
+sdfec_1200_mend,excepted_endpoints,8
+sdfec_1200_mend,exceptions,4
+sdfec_1200_mend,hold_slack_ns,0.007568
+sdfec_1200_mend,max_delays_ns,0.5
+sdfec_1200_mend,period_ns,0.833
+sdfec_1200_mend,power_mw,108.835
+sdfec_1200_mend,setup_slack_ns,0.019336
+sdfec_1200_mend,synth_cells,37882
+sdfec_1200_mend,timed_endpoints,38450
+sdfec_1200_mend,wire_length_um,507474
 sdfec_1200_spare,bench_chain_cycles,2
 sdfec_1200_spare,bench_codeword_cycles,517
 sdfec_1200_spare,bench_iteration_cycles,151
