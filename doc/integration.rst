@@ -294,6 +294,31 @@ The block draws the current of 3.0 from 16.3% less area, so a top's mesh carries
 With the 15 um plan the block takes at most 0.92% of the 2% limit, which leaves 1.08% to the top's own mesh, more than 3.0 left with its plan.
 Like every macro figure, these rest on the macros' typical-only Liberty views.
 
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with the two RTL mends of ``doc/interface.rst``, section Release 3.2.
+Its LEF and pin list equal 3.1's byte for byte, and its sign-off holds its ports, pin shapes, pin order and outline to 3.1's routed layout, so a row of 3.2 copies takes 3.1's pin positions and M8 plan.
+Two 3.2 copies were checked as a pair, and a row that mixes 3.1 and 3.2 copies was not.
+Its timing models, netlist, SPEF and spare list are its own (``views/3.2/``), because it is laid out anew.
+Firmware and the equalizer need no change, and an equalizer that sent a lone llr_last beat after each reset to open the ingress of 1.0 to 3.1 should no longer send it, since 3.2 counts that beat as a framing error.
+
+.. table:: Two copies of release 3.2 (``make mend-checks``), with those of 3.1 in brackets
+
+   =================================== ===================================================
+   Figure                              Release 3.2 (3.1)
+   =================================== ===================================================
+   chain setup at SS, Liberty          +298.2 ps, iterations[6] (+429.2 ps)
+   chain hold at FF, Liberty           +134.8 ps, valid (+93.3 ps)
+   east clk after the west copy's      at most 134.7 ps (93.2 ps)
+   east clk before the west copy's     at most 298.1 ps (429.2 ps)
+   flat against Liberty                within 1.6 ps (1.7 ps)
+   views against flat timing of a copy 0.6, 0.5 and 0.4 ps at SS, TT and FF (1.8, 1.1, 1.0)
+   abutment                            21 of 21 chain pins, rows, rails and straps
+   =================================== ===================================================
+
+With 3.1's M8 plan the block takes 0.88% of the drop on VDD and 1.04% on VSS (run 24), which leaves 0.96% of the 2% limit to the top's own mesh.
+
 Resets
 ------
 

@@ -762,3 +762,34 @@ The figures are those of ``runs/25_compact_layout.rst``, with the drop of 3.0 on
 Hold at FF is the least margin, 5.4 ps at posterior 1's read enable, while the flow's extraction put the worst hold at 10.0 ps after the routed repair.
 The stop path gains 43 ps, since the hold buffers that held it back in 3.0 are no longer put in before routing, and the lanes keep the grade's worst setup path at sign-off.
 The spare plan of 2.1 is placed again with its 10 um reach and gives 145 clusters, and the clock structure is 3.0's, with the chain registers within 13 ps.
+
+Mended ingress and status cap (release 3.2)
+-------------------------------------------
+
+Release 3.2 changes two registers of release 3.1 (``interface.rst``, Release 3.2).
+The ingress's framing register takes 0 (loading) at a core reset instead of 1 (discarding), so that the ingress counts beat 0 from the first beat after the reset.
+The controller gains a 4-bit register that samples the cap in force at every edge, as the cap-reached copies do, and the status beat takes its cap from it in the stop cycle instead of from the cap in force.
+Neither change reaches a timing path of the plan: the framing register keeps its cone, and the new register sits between the cap multiplexer and the status register, which had a whole cycle before it.
+
+Release 3.2 is laid out anew from synthesis by 3.1's flow, settings and outline, not changed as an ECO on 3.1's routed database.
+A metal-only change on 3.1's spares would meet the frozen check's reading of every new V1 cut as a change of M1, which keeps 2.2 open, and an ECO in every layer would leave a database that no make target rebuilds from the RTL.
+3.1's flow took the new RTL from synthesis to GDS in 267 s of stage time (run 24), and its pin step keeps 3.0's order, so the new layout keeps 3.1's ports, pin shapes, pin order and outline, which the sign-off's frozen table holds against 3.1's routed DEF.
+
+.. table:: Release 3.2 (run 24) against release 3.1 (run 23)
+
+   ==================================== =================== ===================
+   Figure                               Release 3.1         Release 3.2
+   ==================================== =================== ===================
+   setup at SS, sign-off                +26.1 ps            +19.3 ps
+   hold at FF, sign-off                 +5.4 ps             +7.6 ps
+   hold buffers at macro inputs         82                  76
+   stop path, flow's extraction         109.0 ps            129.9 ps
+   static drop, VDD and VSS             0.87%, 0.92%        0.88%, 1.04%
+   clk insertion and skew at SS         244 ps, 40 ps       234 ps, 45 ps
+   workload power                       109.2 mW            108.8 mW
+   placed cells, SLVT share             47,565, 10.4%       47,395, 9.7%
+   spare clusters                       145                 148
+   ==================================== =================== ===================
+
+The figures are those of ``runs/27_mend_layout.rst``.
+The two layouts differ in placement throughout, since synthesis orders the netlist anew, and the differences in the table are of that order, not of the two registers.

@@ -1,11 +1,11 @@
 Releases
 ========
 
-Hiiumaa-SDFEC has seven releases.
-Releases 1.0 to 3.0 are laid out in the slot of release 1.0 in the row, with the outline, pins and pin order of 1.0, and release 3.1 in a smaller outline of its own, with 3.0's pin order.
+Hiiumaa-SDFEC has eight releases.
+Releases 1.0 to 3.0 are laid out in the slot of release 1.0 in the row, with the outline, pins and pin order of 1.0, and releases 3.1 and 3.2 in a smaller outline of their own, with 3.0's pin order.
 Release 1.0 is the design at 1.0 GHz, and release 1.1 adds the LAST_STATUS register to it as an ECO on its routed database.
-Release 2.0 is the 1.2 GHz speed grade, release 2.1 the grade with spare cells in its base layers, release 2.2 the first metal-only fix on those spares, release 3.0 the grade's next base layer, with its memory clocks gated, and release 3.1 release 3.0 in an outline 16.3% smaller.
-Each release has its own sign-off configuration, build folder and hand-off views, and ``make signoff`` rebuilds and signs off all seven from a clean checkout.
+Release 2.0 is the 1.2 GHz speed grade, release 2.1 the grade with spare cells in its base layers, release 2.2 the first metal-only fix on those spares, release 3.0 the grade's next base layer, with its memory clocks gated, release 3.1 release 3.0 in an outline 16.3% smaller, and release 3.2 release 3.1 with two RTL faults mended, laid out anew.
+Each release has its own sign-off configuration, build folder and hand-off views, and ``make signoff`` rebuilds and signs off all eight from a clean checkout.
 Every figure in this section is that of the release's layout run in ``runs/README.rst``, whose record is named below, unless it names another run.
 
 .. table:: Releases
@@ -20,6 +20,7 @@ Every figure in this section is that of the release's layout run in ``runs/READM
    2.2     ``sdfec_1200_eco.toml``       ea1852d run 16 ``18_freeze_eco.rst``      ``build/freeze``   ``views/2.2/``
    3.0     ``sdfec_1200_lp.toml``        de17cc4 run 19 ``19_lp_layout.rst``       ``build/lp``       ``views/3.0/``
    3.1     ``sdfec_1200_compact.toml``   b87cb96 run 23 ``25_compact_layout.rst``  ``build/compact``  ``views/3.1/``
+   3.2     ``sdfec_1200_mend.toml``      e849564 run 24 ``27_mend_layout.rst``     ``build/mend``     ``views/3.2/``
    ======= ============================= ======= ====== ========================== ================== ==============
 
 Release 1.0
@@ -28,6 +29,8 @@ Release 1.0
 Release 1.0 is the design at commit e718e97, recorded in ``runs/10_release.rst``, and its figures are those of run 5 of ``runs/README.rst``.
 The RTL of 1.0 is frozen at commit 0e19781, and the outline is fixed at 321.408 by 66.420 um.
 ``signoff/sdfec.toml`` signs it off, and its hand-off views stand in ``views/``.
+
+Release 1.0 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
 
 Release 1.1
 -----------
@@ -39,6 +42,8 @@ Its design is commit 429a9a1, where the RTL, constraints and flow scripts of 1.0
 The ECO takes the whole cone of the AXI read path, 779 gates added and 631 removed for one register (design review, finding 20).
 A change that kept the 1.0 read multiplexer and added a last select stage would need far fewer cells, and a metal-only change of this size would not fit in spare cells.
 
+Release 1.1 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
+
 Release 2.0
 -----------
 
@@ -48,6 +53,8 @@ Its RTL is that of 1.1 with ``grade/speed_1200.patch``, and ``signoff/sdfec_1200
 Its figures are those of run 10 (``runs/14_grade_layout.rst``), the layout of commit e6911c6, whose flow inputs the later commits of 2.0 leave unchanged.
 The grade builds from copies and from the files of ``grade/`` and ``tools/grade/``, so the inputs of 1.0 and 1.1 are unchanged by it.
 Its views stand in ``views/2.0/``.
+
+Release 2.0 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
 
 Release 2.1
 -----------
@@ -67,6 +74,8 @@ Release 2.2 is the only metal-only fix made on it so far.
 Hold repair put 71 buffers and an inverter on the scan outputs of spare flops in run 15, since the flops are left free of dont_touch for the clock tree builder.
 The floorplan and scan check holds each spare flop's cell, place, clock and chain, but not what its scan hop carries.
 
+Release 2.1 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
+
 Release 2.2
 -----------
 
@@ -78,6 +87,7 @@ Its views stand in ``views/2.2/``.
 Its sign-off is OPEN on one item, the frozen check of M1, so release 2.2 is not signed off (``signoff/pending``).
 The check counts each of the new VIA12 cuts onto the spares' M1 pins as a change of M1, though the merged M1, M1.PIN and V0 shapes of its GDS equal 2.1's and no M1 wire changed.
 The item stands as a 'tool:' row in ``signoff/pending``, signoff 1.6d reads the layers the same way, and ``eco/freeze/gds_compare.py`` stands in for the check.
+The row was tried again with signoff 1.6d on a fresh ``make freeze-views`` (DEF prefix 557e819d6a6c, run 16's), which gave SIGNOFF OPEN with 30 checks passed and the frozen check at 6 of 7 items, its M1 item counting the 82 new VIA12 cuts.
 
 Its timing models are the hand-off's with each input check set to the timer's own margin, because the model writer reads one long net of the change 28 ps slower than the timer (``runs/18_freeze_eco.rst``, Liberty match).
 Each check is moved to the timer's margin at the tables' first point, so the writer's slope over the slews stays, and hd_ready setup reads 3.4 ps optimistic at SS against flat timing.
@@ -88,6 +98,8 @@ Its hd_ready paths into the event registers lost 55 ps of setup against 2.1 thro
 The clusters grid041 and grid022 are left unused, where the router could not close the spacing at the cluster.
 
 The edit list of 2.2 and the equivalence of its reference netlist need 2.1's routed layout and its sign-off timing, which take CI past its time, so they run in ``make signoff``, and CI runs 2.2's bench and unit tests alone.
+
+Release 2.2 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
 
 Release 3.0
 -----------
@@ -116,6 +128,8 @@ On the final layout the stop path keeps 66.1 ps of setup slack at SS against 93.
 Its extra logic level at placement (8 cells against 7) is a second buffer that the timing-driven placement put on the abort term's 21-load net, and synthesis built the same cone in both releases.
 Release 3.1 repairs the macro inputs' hold on the routed layout's extraction, and the abort term is still not registered for each read group.
 
+Release 3.0 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
+
 Release 3.1
 -----------
 
@@ -129,6 +143,26 @@ Release 3.1 has 82 hold buffers at the macro inputs against 447 in 3.0, and its 
 It has 145 spare clusters, and its SLVT share is 10.4%.
 A 3.1 copy does not abut a 3.0 copy, since its chain pins stand 1.92 um lower and its height differs (``doc/integration.rst``, Release 3.1).
 
+Release 3.1 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
+
+Release 3.2
+-----------
+
+Release 3.2 is release 3.1 with two faults of the RTL mended (``doc/interface.rst``, Release 3.2).
+After a core reset, power-up included, the ingress of 1.0 to 3.1 discards every beat up to and including the next llr_last, so a source that starts its stream, or goes on after a reset of the block alone, loses its first correctly framed codeword, and no error is counted.
+The ingress of 3.2 loads from beat 0 after every core reset, and a codeword cut by a reset is dropped by the early-last rule and counts one framing error.
+The status beat of 1.0 to 3.1 takes the cap in force in the stop cycle, one edge after the stop decision's sample, so a CONTROL write or an AXI reset that completes at the edge that ends cycle 150 gives a status cap, and a LAST_STATUS, that did not stop the codeword.
+In 3.2 the status takes the cap of the decision's own sample.
+
+Its RTL is 3.1's with ``mend/framing_status.patch`` (the ingress's reset value and a 4-bit register of the decision's cap) and its bench 3.1's with ``mend/bench.patch``, which extends the framing and governor runs so that both fail on 3.1's RTL and pass on 3.2's (``tb/README.rst``, Release 3.2).
+It is laid out anew from synthesis by 3.1's flow and settings in 3.1's outline (``make mend``, folder ``build/mend``), and its frozen table keeps 3.1's ports, pin shapes, pin order and outline, so a row of 3.2 copies takes 3.1's pin positions and M8 plan.
+``signoff/sdfec_1200_mend.toml`` signs it off, and its figures are those of run 24 (``runs/27_mend_layout.rst``), the layout of commit e849564, and of ``make mend-checks`` on it.
+Its views stand in ``views/3.2/``, with 3.1's LEF and pin list byte for byte, and the GDS and the SPEF of each corner given by their digests.
+No ECO script or metal change was made for 3.2, so none stands in the tree for it.
+
+Release 3.2 has 76 hold buffers at the macro inputs against 3.1's 82, its stop path keeps 129.9 ps against 109.0 ps, it has 148 spare clusters, and its SLVT share is 9.7%.
+Setup at SS keeps 19.3 ps against 26.1 ps in 3.1, at hd_ready into the egress buffer, and hold at FF 7.6 ps against 5.4 ps.
+
 Targets and measured results
 ----------------------------
 
@@ -141,7 +175,7 @@ The slacks are at each release's own clocks, those of the first row.
    Target                        Limit              1.0, run 5               1.1, run 6               2.0, run 10              Measured by
    ============================= ================== ======================== ======================== ======================== ==========================
    clk and axi_clk               as specified       1.000 ns, 2.000 ns       1.000 ns, 2.000 ns       0.833 ns, 1.666 ns       sign-off limits
-   codeword at 3 iterations      614 cycles         517 cycles               517 cycles               517 cycles               sign-off bench
+   workload codeword spacing     614 cycles         517 cycles               517 cycles               517 cycles               sign-off bench
    iteration                     176 cycles         151 cycles               151 cycles               151 cycles               sign-off bench
    swap                          24 cycles          20 cycles                20 cycles                20 cycles                sign-off bench
    chain                         2 cycles           2 cycles                 2 cycles                 2 cycles                 sign-off bench
@@ -177,7 +211,7 @@ The slacks are at each release's own clocks, those of the first row.
    Target                        Limit              2.1, run 15              2.2, run 16              3.0, run 19              Measured by
    ============================= ================== ======================== ======================== ======================== ==========================
    clk and axi_clk               as specified       0.833 ns, 1.666 ns       0.833 ns, 1.666 ns       0.833 ns, 1.666 ns       sign-off limits
-   codeword at 3 iterations      614 cycles         517 cycles               517 cycles               517 cycles               sign-off bench
+   workload codeword spacing     614 cycles         517 cycles               517 cycles               517 cycles               sign-off bench
    iteration                     176 cycles         151 cycles               151 cycles               151 cycles               sign-off bench
    swap                          24 cycles          20 cycles                20 cycles                20 cycles                sign-off bench
    chain                         2 cycles           2 cycles                 2 cycles                 2 cycles                 sign-off bench
@@ -208,42 +242,43 @@ The slacks are at each release's own clocks, those of the first row.
    abutment                      pin for pin        21 of 21 chain pins      21 of 21 chain pins      21 of 21 chain pins      make check-abutment
    ============================= ================== ======================== ======================== ======================== ==========================
 
-.. table:: Targets and measured results, release 3.1
+.. table:: Targets and measured results, releases 3.1 and 3.2
 
-   ============================= ================== ============================ ==========================
-   Target                        Limit              3.1, run 23                  Measured by
-   ============================= ================== ============================ ==========================
-   clk and axi_clk               as specified       0.833 ns, 1.666 ns           sign-off limits
-   cycles                        614, 176, 24, 2    517, 151, 20, 2              sign-off bench
-   setup at SS, func             0 ps               +26.1 ps                     sign-off
-   hold at FF, func              0 ps               +5.4 ps (+14.6 at SS)        sign-off
-   setup and hold, shift         0 ps               +436.0 ps, +5.4 ps           sign-off
-   output setup at SS            0 ps               +96.0 ps                     sign-off
-   output register insertion     about 260 ps (G1)  240.2 ps at SS               own output clock check
-   clock insertion, every corner 350 ps             244 ps at SS                 own clock check, sign-off
-   clock skew                    80 ps              24 ps (40 over flops)        sign-off, own clock check
-   chain register spread         25 ps              13 ps                        own clock check
-   static IR drop                2% per rail        0.87% VDD, 0.92% VSS         sign-off
-   SLVT share                    28% of cells       10.4%                        own check
-   routing layers                M1 to M7           M2 to M7, pins on M7         sign-off routing
-   DRC, LVS                      clean              clean, DRC on 173 of 203     sign-off, DRC draws
-                                                    windows
-   placed cells                  about 50,000       47,565                       sign-off
-   die                           17,500 to 18,000   285.12 x 62.64 um, 17,860    goals of sdfec_1200_compact
-                                 um2, 4.5 to 5:1    um2, 4.55 to 1
-   utilization                   55% at floorplan   55.7%, 65.0% final           own utilization check
-   line and branch coverage      90%                100%, 99.6%                  sign-off
-   mutants caught                26 of 30, 14 of 20 28 of 30, 20 of 20           sign-off
-   power in the workload         112 mW             109.2 mW                     sign-off
-   Liberty against flat timing   10 ps              1.8, 1.1, 1.0 ps (func and   make compact-checks
-                                                    shift)
-   two copies, chain setup       0 ps               +429.2 ps                    make compact-checks
-   two copies, chain hold        0 ps               +93.3 ps                     make compact-checks
-   clock offset between copies   none               93.2 ps late, 429.2 ps early make compact-checks
-   abutment                      pin for pin        21 of 21 chain pins          make compact-checks
-   spare clusters                about 100 (plan)   145                          own floorplan check
-   hold buffers at macro inputs  none               82 (3.0: 447)                make compact-records
-   ============================= ================== ============================ ==========================
+   ============================= ================== ======================== ======================== ==========================
+   Target                        Limit              3.1, run 23              3.2, run 24              Measured by
+   ============================= ================== ======================== ======================== ==========================
+   clk and axi_clk               as specified       0.833 ns, 1.666 ns       0.833 ns, 1.666 ns       sign-off limits
+   cycles                        614, 176, 24, 2    517, 151, 20, 2          517, 151, 20, 2          sign-off bench
+   setup at SS, func             0 ps               +26.1 ps                 +19.3 ps                 sign-off
+   hold at FF, func              0 ps               +5.4 ps (+14.6 at SS)    +7.6 ps (+20.5 at SS)    sign-off
+   setup and hold, shift         0 ps               +436.0 ps, +5.4 ps       +424.0 ps, +7.6 ps       sign-off
+   output setup at SS            0 ps               +96.0 ps                 +101.3 ps                sign-off
+   output register insertion     about 260 ps (G1)  240.2 ps at SS           228.4 ps at SS           own output clock check
+   clock insertion, every corner 350 ps             244 ps at SS             234 ps at SS             own clock check, sign-off
+   clock skew                    80 ps              24 ps (40 over flops)    27 ps (45 over flops)    sign-off, own clock check
+   chain register spread         25 ps              13 ps                    3 ps                     own clock check
+   static IR drop                2% per rail        0.87% VDD, 0.92% VSS     0.88% VDD, 1.04% VSS     sign-off
+   SLVT share                    28% of cells       10.4%                    9.7%                     own check
+   routing layers                M1 to M7           M2 to M7, pins on M7     M2 to M7, pins on M7     sign-off routing
+   DRC, LVS                      clean              clean, DRC on 173 of 203 clean, DRC on 41 of 203  sign-off, DRC draws
+                                                    windows                  windows
+   placed cells                  about 50,000       47,565                   47,395                   sign-off
+   die                           17,500 to 18,000   285.12 x 62.64 um,       the same                 goals of each
+                                 um2, 4.5 to 5:1    17,860 um2, 4.55 to 1                             configuration
+   utilization                   55% at floorplan   55.7%, 65.0% final       55.7%, 65.0% final       own utilization check
+   line and branch coverage      90%                100%, 99.6%              100%, 99.6%              sign-off
+   mutants caught                26 of 30, 14 of 20 28 of 30, 20 of 20       28 of 30, 20 of 20       sign-off
+   power in the workload         112 mW             109.2 mW                 108.8 mW                 sign-off
+   Liberty against flat timing   10 ps              1.8, 1.1, 1.0 ps (func   0.6, 0.5, 0.4 ps (func   own Liberty checks
+                                                    and shift)               and shift)
+   two copies, chain setup       0 ps               +429.2 ps                +298.2 ps                own pair timing check
+   two copies, chain hold        0 ps               +93.3 ps                 +134.8 ps                own pair timing check
+   clock offset between copies   none               93.2 ps late, 429.2 ps   134.7 ps late, 298.1 ps  own pair timing check
+                                                    early                    early
+   abutment                      pin for pin        21 of 21 chain pins      21 of 21 chain pins      own abutment check
+   spare clusters                about 100 (plan)   145                      148                      own floorplan check
+   hold buffers at macro inputs  none               82 (3.0: 447)            76                       make compact-records
+   ============================= ================== ======================== ======================== ==========================
 
 .. table:: Spare cells and engineering changes
 
@@ -269,11 +304,12 @@ The figures of 3.0 are those of run 19 and ``make lp-checks`` on its layout, its
 Its DRC figure is that of the draws in ``runs/20_drc_windows_3_0.rst``.
 The figures of 2.2 are those of run 16 and ``make freeze-checks`` on its layout, the Liberty figures with the timing models of ``eco/freeze/model_fix.py``.
 Its layers are from ``eco/freeze/gds_compare.py`` on the 2.1 and 2.2 GDS.
+The figures of 3.2 are those of run 24 and ``make mend-checks`` on its layout, and its DRC figure is the sign-off's own draw of 41 windows, with no further draw.
 
 DRC windows
 -----------
 
-The DRC deck runs on a sample of 47 of the 231 windows of the die in each sign-off run (41 of 203 on the die of 3.1), and the draw favours windows with many cells.
+The DRC deck runs on a sample of 47 of the 231 windows of the die in each sign-off run (41 of 203 on the die of 3.1 and 3.2), and the draw favours windows with many cells.
 Further draws were run on each release, with the results below.
 The 33 windows left on 1.1 hold fill and taps alone or lie under the memories, which are black boxes in the GDS.
 
@@ -296,19 +332,22 @@ The 33 windows left on 1.1 hold fill and taps alone or lie under the memories, w
    3.1     13    173 of 203 windows, every      30 windows, 11 of them   no judged marker ``runs/26_drc_windows_3_1.rst``
                  window that holds a memory     under macros of the
                  clock gate among them          spine
+   3.2     1     41 of 203 windows, the         162 windows              no judged marker ``runs/27_mend_layout.rst``
+                 sign-off's own draw
    ======= ===== ============================== ======================== ================ =======================================
 
 Mutant survivors
 ----------------
 
 Eight mutants of the 1.0 and 1.1 draws survive the bench, and the grade's draw has one, the same fault as a survivor of 1.0, which 3.0's draw leaves too.
+The draw of 3.2 leaves the two survivors of 3.0's draw, that fault and a posterior write enable stuck at 1 behind its write gate (``tb/README.rst``, Release 3.0).
 Each changes internal state that no port or register of the specification can show, as ``tb/README.rst`` argues for each, and the sign-off could not prove them equivalent.
 
 Equivalence of the final netlist
 --------------------------------
 
 The sign-off's equivalence of the RTL and the final netlist rests on 20,000 random cycles for a few compare points of u_governor.group_count, whose final netlist its synthesized one matches at every point.
-There are 9 such points in 1.0 and 1.1, 6 in 2.0, 7 in 2.1 and 5 in 3.0.
+There are 9 such points in 1.0 and 1.1, 6 in 2.0, 7 in 2.1, 5 in 3.0 and 8 in 3.2.
 The netlist-to-netlist equivalence of 1.1 proves every point, because the ECO keeps the 1.0 gates of every unchanged cone.
 
 Release runs
@@ -383,14 +422,14 @@ The README lists the main targets, and the table below gives every target of the
    ================================ ======================================================================================
    Target                           Result
    ================================ ======================================================================================
-   ``make ci``                      the test command: the benches of 1.0 and 1.1 by ``signoff``; for the grade and for
-                                    release 3.0 the bench, mutants and coverage; for release 3.1 its flow through
+   ``make ci``                      the test command: the benches of 1.0, 1.1 and 3.0 by ``signoff``; for the grade and
+                                    for release 3.2 the bench, mutants and coverage; for release 3.2 its flow through
                                     placement with the floorplan and scan check and the spare items, its placed checks,
                                     the early sign-off run on its placed database and equivalence of its placed netlist;
                                     for release 2.2 its bench and unit tests on the patched RTL and the timing-model step
-                                    on a small model; then the model self-test and the unit tests of all five RTL
-                                    releases, 3.0's with its two faults, and 3.0's bench with the macro clock checker
-                                    and its three faults; in six lanes of at most 14 threads, each with its log in
+                                    on a small model; then the model self-test and the unit tests of 1.0, 1.1, 2.0, 2.2
+                                    and 3.0, 3.0's with its two faults, and 3.0's bench with the macro clock checker and
+                                    its three faults; in six lanes of at most 14 threads, each with its log in
                                     ``build/ci-logs``
    ``make place``                   synthesis, floorplan, grid, scan and placement
    ``make final``                   clock tree, repair, routing, fill, the final database and netlist
@@ -446,23 +485,28 @@ The README lists the main targets, and the table below gives every target of the
                                     (``COMPACT_RECORD_BASE=1``), into ``reports/records`` of its folder
    ``make compact-route-global``    a 3.1 layout through global route with its congestion map, for an outline trial
                                     (``COMPACT_BUILD``, ``COMPACT_DIE``)
-   ``make signoff``                 the whole flow, the ECO, the grade, releases 2.1 to 3.1 and the views of all seven,
+   ``make mend``                    release 3.2: 3.1's sources with the patches of ``mend/`` and 3.1's flow and outline,
+                                    to GDS, in ``build/mend`` (section Release 3.2)
+   ``make mend-views``              the hand-off views of 3.2, its netlist, SDC, spare list and the digests of its GDS and
+                                    SPEF into ``views/3.2/``
+   ``make mend-checks``             the project's own checks on the 3.2 layout, as ``make compact-checks``
+   ``make signoff``                 the whole flow, the ECO, the grade, releases 2.1 to 3.2 and the views of all eight,
                                     then ``signoff run`` on ``signoff/sdfec.toml``, ``signoff/sdfec_eco.toml``,
                                     ``signoff/sdfec_1200.toml``, ``signoff/sdfec_1200_spare.toml``,
-                                    ``signoff/sdfec_1200_eco.toml``, ``signoff/sdfec_1200_lp.toml`` and
-                                    ``signoff/sdfec_1200_compact.toml`` two at a time (logs in ``build/signoff-logs``),
-                                    ``make checks``, ``make eco-checks``, ``make equiv-eco``, ``make grade-checks``,
-                                    ``make spare-checks``, ``make freeze-checks``, ``make equiv-freeze``,
-                                    ``make lp-checks``, ``make lp-units-test``, ``make lp-gate-check-test`` and
-                                    ``make compact-checks``
+                                    ``signoff/sdfec_1200_eco.toml``, ``signoff/sdfec_1200_lp.toml``,
+                                    ``signoff/sdfec_1200_compact.toml`` and ``signoff/sdfec_1200_mend.toml`` two at a
+                                    time (logs in ``build/signoff-logs``), ``make checks``, ``make eco-checks``,
+                                    ``make equiv-eco``, ``make grade-checks``, ``make spare-checks``,
+                                    ``make freeze-checks``, ``make equiv-freeze``, ``make lp-checks``,
+                                    ``make lp-units-test``, ``make lp-gate-check-test``, ``make compact-checks`` and
+                                    ``make mend-checks``
    ``make test-checks``             each own check run once on an input made bad on purpose, which it must fail
    ================================ ======================================================================================
 
-CI runs the placed-flow checks, the early sign-off and the placed-netlist equivalence on release 3.1, which until release 3.1 ran on 3.0 and before it on 2.1.
-The flow of 3.1 is 3.0's in its own outline, with its own utilization and density targets and the pin and lane steps of ``compact/flow/``, and the layouts of 2.1 and 3.0 are frozen as released.
-The one placement of 3.1 therefore covers the grade's flow, the spare step, the gate step, the outline of 3.1 and their checks within CI's time, and ``make signoff`` still rebuilds and signs off 2.0 to 3.0 in full.
-The sign-off's gate-level runs, power, DRC draw and layout checks of all seven releases, and the own checks on the routed layouts, run in ``make signoff`` alone.
-CI runs its parts in six lanes, each a serial make with its log in ``build/ci-logs``, after the patched sources and the folder of 3.1 are made, so that no target is built by two lanes.
-3.1's synthesis and placement take 8 threads and run beside its bench, mutants and coverage and the grade's, each signed off at ``-j 3``; the placed checks and the released benches follow placement, and the last unit benches and the macro clock checker's runs follow the placed checks.
-From a clean clone of commit edfa46a with an empty build folder and home, ``.ci/run`` passed in 5 min 15 s, against 19 min 36 s for the serial rule at commit 6b65c9b.
-From a clean clone of commit 8db227b, with 3.1's placed flow, it passed in 10 min 46 s while three DRC draws took six of the machine's cores beside it, and from a clean clone of commit 005dbc8 in 14 min 2 s on an otherwise idle machine, where the placed netlist's equivalence gave no answer in 199 s beside the other lanes and proved equivalent in its second run (a clone of 8e89d43, without that second run, failed CI on it); the lanes of the run of 8db227b took 1 min 38 s (placement), 5 min 26 s (placed checks), 9 min 12 s (3.0's bench, mutants and coverage), 8 min 5 s (the grade's), 7 min 31 s (released benches) and 3 min 39 s (unit benches).
+CI runs the placed-flow checks, the early sign-off and the placed-netlist equivalence on release 3.2, which ran on 3.1 before it, on 3.0 before that and on 2.1 earlier.
+The flow of 3.2 is 3.1's, 3.0's in its own outline, with its own utilization and density targets and the pin and lane steps of ``compact/flow/``, and the layouts of 2.1, 3.0 and 3.1 are frozen as released.
+The one placement of 3.2 therefore covers the grade's flow, the spare step, the gate step, the compact outline and their checks within CI's time, and ``make signoff`` still rebuilds and signs off 2.0 to 3.1 in full.
+The bench, mutants and coverage run on 3.2's RTL, and 3.0's locked bench runs alone on 3.0's RTL, which 3.1 shares.
+The sign-off's gate-level runs, power, DRC draw and layout checks of all eight releases, and the own checks on the routed layouts, run in ``make signoff`` alone.
+CI runs its parts in six lanes, each a serial make with its log in ``build/ci-logs``, after the patched sources and the folder of 3.2 are made, so that no target is built by two lanes.
+3.2's synthesis and placement take 8 threads and run beside its bench, mutants and coverage and the grade's, each signed off at ``-j 3``; the placed checks and the released benches follow placement, and the last unit benches and the macro clock checker's runs follow the placed checks.
