@@ -347,7 +347,7 @@ Equivalence of the final netlist
 --------------------------------
 
 The sign-off's equivalence of the RTL and the final netlist rests on 20,000 random cycles for a few compare points of u_governor.group_count, whose final netlist its synthesized one matches at every point.
-There are 9 such points in 1.0 and 1.1, 6 in 2.0, 7 in 2.1, 5 in 3.0 and 8 in 3.2.
+There are 9 such points in 1.0 and 1.1, 6 in 2.0, 7 in 2.1, 5 in 3.0 and 3.1 and 8 in 3.2.
 The netlist-to-netlist equivalence of 1.1 proves every point, because the ECO keeps the 1.0 gates of every unchanged cone.
 
 Release runs

@@ -108,6 +108,7 @@ Netlist under the rebuilt check
 The rebuilt check of 3.1 compared every committed view but the netlist, although its configuration's comment said that the digests covered it.
 ``signoff/sdfec_1200_compact.toml`` now names ``views/3.1/sdfec.v`` in a rebuilt entry of its own, and so does 3.2's configuration.
 After a fresh ``make compact compact-views``, whose DEF came out with run 23's prefix 8a474cc67220 and which left ``views/3.1`` unchanged, ``signoff run signoff/sdfec_1200_compact.toml --only rebuilt`` passed 13 of 13 items, and 3.2's sign-off passed its 13 of 13.
+A whole ``signoff run signoff/sdfec_1200_compact.toml -j 5`` on that build then gave SIGNOFF PASS with 31 checks, its record check finding every figure equal to run 23's in ``signoff.csv`` (setup +26.1 ps, hold +5.4 ps, 109.22 mW).
 
 Not checked
 -----------
