@@ -260,7 +260,7 @@ The slacks are at each release's own clocks, those of the first row.
    static IR drop                2% per rail        0.87% VDD, 0.92% VSS     0.88% VDD, 1.04% VSS     sign-off
    SLVT share                    28% of cells       10.4%                    9.7%                     own check
    routing layers                M1 to M7           M2 to M7, pins on M7     M2 to M7, pins on M7     sign-off routing
-   DRC, LVS                      clean              clean, DRC on 173 of 203 clean, DRC on 41 of 203  sign-off, DRC draws
+   DRC, LVS                      clean              clean, DRC on 173 of 203 clean, DRC on 174 of 203 sign-off, DRC draws
                                                     windows                  windows
    placed cells                  about 50,000       47,565                   47,395                   sign-off
    die                           17,500 to 18,000   285.12 x 62.64 um,       the same                 goals of each
@@ -304,7 +304,7 @@ The figures of 3.0 are those of run 19 and ``make lp-checks`` on its layout, its
 Its DRC figure is that of the draws in ``runs/20_drc_windows_3_0.rst``.
 The figures of 2.2 are those of run 16 and ``make freeze-checks`` on its layout, the Liberty figures with the timing models of ``eco/freeze/model_fix.py``.
 Its layers are from ``eco/freeze/gds_compare.py`` on the 2.1 and 2.2 GDS.
-The figures of 3.2 are those of run 24 and ``make mend-checks`` on its layout, and its DRC figure is the sign-off's own draw of 41 windows, with no further draw.
+The figures of 3.2 are those of run 24 and ``make mend-checks`` on its layout, and its DRC figure is that of the draws in ``runs/27_mend_layout.rst``.
 
 DRC windows
 -----------
@@ -332,8 +332,9 @@ The 33 windows left on 1.1 hold fill and taps alone or lie under the memories, w
    3.1     13    173 of 203 windows, every      30 windows, 11 of them   no judged marker ``runs/26_drc_windows_3_1.rst``
                  window that holds a memory     under macros of the
                  clock gate among them          spine
-   3.2     1     41 of 203 windows, the         162 windows              no judged marker ``runs/27_mend_layout.rst``
-                 sign-off's own draw
+   3.2     15    174 of 203 windows, every      29 windows, one branch   no judged marker ``runs/27_mend_layout.rst``
+                 window that holds a memory     buffer of the memory
+                 clock gate among them          clocks among them
    ======= ===== ============================== ======================== ================ =======================================
 
 Mutant survivors

@@ -72,7 +72,7 @@ The sign-off's main lines::
 Setup at SS keeps 19.3 ps, from hd_ready to the egress buffer's tail, and hold keeps 7.6 ps at FF, at posterior 0's write data, 20.5 ps at SS and 18.5 ps at TT.
 The frozen check holds ports, pin shapes, pin order and outline against 3.1's DEF of run 23 (prefix 8a474cc67220).
 The worst drop is 0.88% on VDD at posterior 7 and 1.04% on VSS at the edge memory's read gate, with 3.1's M8 plan.
-The DRC deck ran on 41 of the die's 203 windows with no judged marker and 29,595 markers in the 13 stock rules, and no further draw was run on this layout.
+The DRC deck ran on 41 of the die's 203 windows with no judged marker and 29,595 markers in the 13 stock rules, and the further draws below reach 174 windows.
 Of the equivalence's 28,458 compare points, 8 of u_governor.group_count rest on 20,000 random cycles.
 
 .. table:: Run 24 (release 3.2) against run 23 (release 3.1)
@@ -102,6 +102,41 @@ The own checks all passed: output clock 228.4 ps (limit 260), floorplan and scan
 
 The routed picture is ``img/routed_mend.png``.
 
+DRC draws
+---------
+
+Fourteen further draws ran on the GDS of run 24, each ``signoff run signoff/sdfec_1200_mend.toml --only drc --seed N -j 2 --out build/drc-mend/sN``, and ``scripts/drc_windows.py --die 285.12 62.64 --grid 29 7`` named the windows of each from its clipped window files.
+The GDS and the DEF had the sha256 prefixes c8a20e45b94a and d142648cc8fc before and after every draw.
+Seeds 22, 20, 24, 34, 15, 41, 38, 28, 19, 36 and 12 are the full draws of 3.1's record in its order, and seeds 4, 18 and 6 were chosen from 16 draws (seeds 2 to 11, 13, 14, 16, 17, 18 and 21) that were stopped once their window files were written, by the unchecked windows that each adds; seeds 2 to 11, 13, 14, 16, 17 and 21 were stopped and not run in full.
+
+.. table:: Draws on the GDS of run 24
+
+   =========== ======================= ======= === ============== ================= ==================
+   Draw        Command                 Windows New Checked in all Judged violations Stock-rule markers
+   =========== ======================= ======= === ============== ================= ==================
+   1 (default) sign-off of run 24      41      41  41             0                 29,595
+   2           --seed 22               41      30  71             0                 31,197
+   3           --seed 20               41      22  93             0                 30,570
+   4           --seed 24               41      17  110            0                 30,438
+   5           --seed 34               41      16  126            0                 31,092
+   6           --seed 15               41      12  138            0                 28,683
+   7           --seed 41               41      7   145            0                 30,919
+   8           --seed 38               41      3   148            0                 29,859
+   9           --seed 28               41      9   157            0                 30,989
+   10          --seed 19               41      4   161            0                 30,775
+   11          --seed 36               41      4   165            0                 30,612
+   12          --seed 12               41      2   167            0                 29,816
+   13          --seed 4                41      3   170            0                 30,233
+   14          --seed 18               41      3   173            0                 29,143
+   15          --seed 6                41      1   174            0                 30,598
+   =========== ======================= ======= === ============== ================= ==================
+
+Every draw passed, with its stock-rule markers in the 13 rules that stock blocks break too.
+The 15 draws checked 174 of the 203 windows (85.7%), against 173 for 3.1.
+The 19 memory clock gates, their 19 buffers and the branch buffers stand in 17 windows by their placed origins, and every one of them was checked but window 106, which holds the branch buffer ``macro_gate_branch6184`` (x = 195.642 um, 0.56 um west of window 107), so that buffer has not been checked by the deck.
+None of the 28 draws, 15 full and 13 stopped, drew window 106.
+These 29 windows have not been checked by the deck: 0, 26, 27, 28, 34, 35, 56, 57, 63, 65, 86, 93, 94, 106, 114, 115, 121, 122, 132, 144, 145, 146, 150, 172, 173, 174, 200, 201 and 202 (window = row x 29 + column, from the south-west corner), eight of them (34, 35, 63, 65, 93, 94, 121 and 122) under and beside the check memory as in 3.1.
+
 Netlist under the rebuilt check
 -------------------------------
 
@@ -113,6 +148,6 @@ A whole ``signoff run signoff/sdfec_1200_compact.toml -j 5`` on that build then 
 Not checked
 -----------
 
-- No DRC draw beyond the sign-off's own 41 windows was run on 3.2's GDS.
+- 29 of the 203 windows were reached by no DRC draw, window 106 with a branch buffer of the memory clocks among them.
 - A row that mixes 3.1 and 3.2 copies was not checked as a pair.
 - The bench runs on the RTL with one mend alone were made once, outside make, from copies of the patched source.
