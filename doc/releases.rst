@@ -361,6 +361,10 @@ Each release run is ``make signoff`` from a clean clone of the commit named, wit
    ======= ====================== ============================================== ============ =======================================
    Commit  Releases               Verdicts                                       Time         Record
    ======= ====================== ============================================== ============ =======================================
+   6bcc92b all eight, empty home  SIGNOFF PASS on 1.0 (29 checks passed), 1.1,   100 min 5 s, ``runs/27_mend_layout.rst``,
+                                  2.0, 2.1, 3.0, 3.1 and 3.2 (30 each), SIGNOFF  exit 0       Release run
+                                  OPEN on ``signoff/sdfec_1200_eco.toml`` (29
+                                  checks passed, the frozen M1 item open)
    ca9d9c5 all seven, empty home  SIGNOFF PASS on 1.0 (29 checks passed), 1.1,   215 min 22   ``runs/25_compact_layout.rst``,
                                   2.0, 2.1, 3.0 and 3.1 (30 each), SIGNOFF OPEN  s, exit 0    Release run
                                   on ``signoff/sdfec_1200_eco.toml`` (29 checks
@@ -389,6 +393,10 @@ Each release run is ``make signoff`` from a clean clone of the commit named, wit
                                   each)                                                       run
    e718e97 1.0                    SIGNOFF PASS on 1.0 (29)                       27 min 38 s  ``runs/10_release.rst``
    ======= ====================== ============================================== ============ =======================================
+
+In the run of 6bcc92b every own check and unit bench passed on all eight layouts, ``make mend-checks`` among them, and ``make test-checks`` then passed 17 of 17 in the same clone.
+The final DEFs of 2.0, 2.1, 2.2, 3.0, 3.1 and 3.2 came out byte-equal to runs 10, 15, 16, 19, 23 and 24 (c0b702a570d0, b8eb90204df4, 557e819d6a6c, db8d15141b8f, 8a474cc67220 and d142648cc8fc), every committed view equal to the rebuilt one (3.1's and 3.2's ``rebuilt`` checks 13 of 13, the netlists among them), and the checkout stayed clean.
+With no ``../shared`` beside the clone, the lock check of each configuration was not applicable, so each passed one check fewer than in the project's own tree.
 
 In the run of ca9d9c5 every own check and unit bench passed on all seven layouts, ``make compact-checks`` among them.
 The final DEFs of 2.0, 2.1, 2.2, 3.0 and 3.1 came out byte-equal to runs 10, 15, 16, 19 and 23 (c0b702a570d0, b8eb90204df4, 557e819d6a6c, db8d15141b8f and 8a474cc67220).
