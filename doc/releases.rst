@@ -520,3 +520,4 @@ The sign-off's gate-level runs, power, DRC draw and layout checks of all eight r
 CI runs its parts in six lanes, each a serial make with its log in ``build/ci-logs``, after the patched sources and the folder of 3.2 are made, so that no target is built by two lanes.
 3.2's synthesis and placement take 8 threads and run beside its bench, mutants and coverage and the grade's, each signed off at ``-j 3``; the placed checks and the released benches follow placement, and the last unit benches and the macro clock checker's runs follow the placed checks.
 From a clean clone of commit e849564 with an empty build folder and home, ``.ci/run`` passed its six lanes in 5 min 56 s, the longest lane (the released benches) in 4 min 38 s, with a sign-off run of 3.1 at ``-j 5`` beside it.
+From a clean clone of commit 318e326 it passed in 5 min 14 s on an otherwise idle machine, the longest lane (3.2's bench, mutants and coverage) in 4 min 3 s.
