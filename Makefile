@@ -17,6 +17,8 @@ include lp/records_hold.mk
 include lp/gate_check.mk
 include compact/compact.mk
 include mend/mend.mk
+include mend/mend33.mk
+include mend/mend12.mk
 
 .PHONY: synth synth-modules floorplan place reports flow-ci
 

@@ -1,4 +1,4 @@
-# what release 1.0 (sdfec.toml) and release 1.1 (sdfec_eco.toml) share
+# what releases 1.0 (sdfec.toml), 1.1 (sdfec_eco.toml) and 1.2 (sdfec_mend.toml) share
 # the top's M8 straps run every 20 um for each net, VDD at y = 13.21 + 20k um and VSS 10 um
 # off it, and drop onto the block's M7 straps where they cross them. The sources are written by
 # flow/power_sources.py --def FINAL.def --first VDD=13.21 --first VSS=3.21 --toml signoff/sdfec.common.toml
