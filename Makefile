@@ -56,8 +56,7 @@ define ci_signoff
 	  || { echo "$(2): no clean SIGNOFF PARTIAL"; exit 1; }
 endef
 
-# releases 1.0 to 3.0 keep their benches, and the grade and release 3.2 have the bench, mutants and
-# coverage. The flow through placement with its checks, the early sign-off and equivalence of the
+# every release keeps its bench, and the grade and release 3.2 have the bench, mutants and coverage. The flow through placement with its checks, the early sign-off and equivalence of the
 # placed netlist run on release 3.2, the grade's current base: its flow is 3.1's, 3.0's in a smaller
 # outline, and the layouts of 2.1, 3.0 and 3.1 are frozen, so that a change of the flow is seen where
 # it still builds a layout.
@@ -73,10 +72,10 @@ CI_LANE_place := mend-flow-ci
 CI_LANE_placed := mend-checks-placed ci-mend-early equiv-mend-placed
 CI_LANE_lp := ci-mend CI_CORES=3
 CI_LANE_grade := ci-grade CI_CORES=3
-CI_LANE_released := ci-function ci-eco ci-freeze ci-lp-bench ci-model ci-freeze-model ci-units ci-units-eco ci-units-grade
+CI_LANE_released := ci-function ci-eco ci-freeze ci-lp-bench ci-mend12 ci-mend33 ci-model ci-freeze-model ci-units ci-units-eco ci-units-grade
 CI_LANE_units := ci-units-freeze lp-units-test lp-gate-check-test
 
-ci: lp-source eco-source grade-source freeze-source mend-source mend-root
+ci: lp-source eco-source grade-source freeze-source mend-source mend-root mend12-source mend33-source
 	@rm -rf $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
 	@run_lane() { \
@@ -183,18 +182,17 @@ gds: $(FLOW_BUILD)/final/sdfec.gds
 
 handoff: $(HANDOFF_BUILT) $(HANDOFF_VIEWS)
 
-# the sign-off verdicts of 1.0, 1.1, the 1.2 GHz grade, its spare-cell release 2.1, the metal-only
-# change 2.2, the gated memory clocks of 3.0 and the compact outline of 3.1, two at a time with a
+# the sign-off verdicts of every release, 1.0 to 3.3 (doc/releases.rst), two at a time with a
 # log each, then the project's own checks of what they do not measure. A sign-off run holds up to about 10 GB, and four at once
 # ran this 47 GB machine out of memory.
 SIGNOFF_CONFIGURATIONS := sdfec sdfec_eco sdfec_1200 sdfec_1200_spare sdfec_1200_eco sdfec_1200_lp sdfec_1200_compact \
-  sdfec_1200_mend
+  sdfec_1200_mend sdfec_mend sdfec_1200_lp_mend
 SIGNOFF_PARALLEL := 2
 SIGNOFF_CORES := 6
 SIGNOFF_LOGS := build/signoff-logs
 
 signoff: final gds handoff eco eco-views grade grade-views spare spare-views freeze-views lp lp-views compact compact-views \
-  mend mend-views
+  mend mend-views mend12 mend12-views mend33 mend33-views
 	failed=0; pids=; running=0; mkdir -p $(SIGNOFF_LOGS); \
 	for name in $(SIGNOFF_CONFIGURATIONS); do \
 	  signoff run signoff/$$name.toml -j $(SIGNOFF_CORES) > $(SIGNOFF_LOGS)/$$name.txt 2>&1 & pids="$$pids $$!"; \
@@ -217,4 +215,6 @@ signoff: final gds handoff eco eco-views grade grade-views spare spare-views fre
 	$(MAKE) lp-gate-check-test || failed=1; \
 	$(MAKE) compact-checks || failed=1; \
 	$(MAKE) mend-checks || failed=1; \
+	$(MAKE) mend12-checks || failed=1; \
+	$(MAKE) mend33-checks || failed=1; \
 	exit $$failed

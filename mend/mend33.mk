@@ -5,10 +5,26 @@ MEND33_BUILD := build/mend33
 MEND33_VIEWS := views/3.3
 MEND33_NAME = $(notdir $(MEND33_BUILD))
 
-# 3.0's settings of lp/lp.mk's targets with 3.3's folders and 3.2's patches
-MEND33_MAKE = $(MAKE) --no-print-directory LP_BUILD=$(MEND33_BUILD) LP_VIEWS=$(MEND33_VIEWS) LP_RELEASE=3.3 \
-  "LP_EXTRA_PATCHES=$(MEND_PATCHES)" LP_PAIR_BUILD=$(abspath build/pair-$(MEND33_NAME)) \
-  "LP_OWN=$(LP_OWN) mend/mend33.mk" LP_CHECK_BUILD=$(abspath build/checks-$(MEND33_NAME)) EQUIV_BUILD=build/equiv-$(MEND33_NAME)
+# 3.0's overlays, then 3.3's fill stage, which repairs hold and setup on the routed extraction by
+# 3.1's routed repair step at 3.1's margin (ROUTED_HOLD_MARGIN, compact/compact.mk)
+MEND33_OVERLAYS := constraints=grade/constraints flow=grade/flow,spare/flow,lp/flow,mend/flow33 scripts=grade/scripts \
+  tools=tools/grade
+
+# 3.0's settings of lp/lp.mk's targets with 3.3's folders, overlays and 3.2's patches
+MEND33_MAKE = $(MAKE) --no-print-directory MEND33_LAYOUT=1 LP_BUILD=$(MEND33_BUILD) LP_VIEWS=$(MEND33_VIEWS) LP_RELEASE=3.3 \
+  "LP_EXTRA_PATCHES=$(MEND_PATCHES)" LP_PAIR_BUILD=$(abspath build/pair-$(MEND33_NAME)) "LP_OVERLAYS=$(MEND33_OVERLAYS)" \
+  "LP_OWN=$(LP_OWN) $(wildcard mend/flow33/*) mend/mend33.mk" LP_CHECK_BUILD=$(abspath build/checks-$(MEND33_NAME)) \
+  EQUIV_BUILD=build/equiv-$(MEND33_NAME)
+
+ifdef MEND33_LAYOUT
+ifdef LP_INNER
+# the routed repair is an input of the fill stage
+$(FLOW_BUILD)/stamps/mend33: FORCE
+	@$(STAMP) $@ tools/routed_repair.tcl "routed_hold=$(ROUTED_HOLD_MARGIN)"
+
+$(FLOW_BUILD)/fill/sdfec.odb: $(FLOW_BUILD)/stamps/mend33
+endif
+endif
 
 ifndef GRADE_INNER
 
