@@ -94,6 +94,25 @@ sdfec_1200_lp,setup_slack_ns,0.011031
 sdfec_1200_lp,synth_cells,37886
 sdfec_1200_lp,timed_endpoints,38430
 sdfec_1200_lp,wire_length_um,519357
+sdfec_1200_lp_mend,bench_chain_cycles,2
+sdfec_1200_lp_mend,bench_codeword_cycles,517
+sdfec_1200_lp_mend,bench_iteration_cycles,151
+sdfec_1200_lp_mend,bench_swap_cycles,20
+sdfec_1200_lp_mend,bench_workload_from_ns,169
+sdfec_1200_lp_mend,bench_workload_to_ns,11498
+sdfec_1200_lp_mend,cell_area_um2,7338.1
+sdfec_1200_lp_mend,core_area_um2,20431.6
+sdfec_1200_lp_mend,die_area_um2,21347.9
+sdfec_1200_lp_mend,excepted_endpoints,8
+sdfec_1200_lp_mend,exceptions,4
+sdfec_1200_lp_mend,hold_slack_ns,0.006991
+sdfec_1200_lp_mend,max_delays_ns,0.5
+sdfec_1200_lp_mend,period_ns,0.833
+sdfec_1200_lp_mend,power_mw,108.876
+sdfec_1200_lp_mend,setup_slack_ns,0.032641
+sdfec_1200_lp_mend,synth_cells,37882
+sdfec_1200_lp_mend,timed_endpoints,38442
+sdfec_1200_lp_mend,wire_length_um,513427
 sdfec_1200_mend,bench_chain_cycles,2
 sdfec_1200_mend,bench_codeword_cycles,517
 sdfec_1200_mend,bench_iteration_cycles,151
@@ -151,3 +170,22 @@ sdfec_eco,setup_slack_ns,0.043069
 sdfec_eco,synth_cells,38224
 sdfec_eco,timed_endpoints,38012
 sdfec_eco,wire_length_um,506861
+sdfec_mend,bench_chain_cycles,2
+sdfec_mend,bench_codeword_cycles,517
+sdfec_mend,bench_iteration_cycles,151
+sdfec_mend,bench_swap_cycles,20
+sdfec_mend,bench_workload_from_ns,203
+sdfec_mend,bench_workload_to_ns,13787
+sdfec_mend,cell_area_um2,7151.81
+sdfec_mend,core_area_um2,20431.6
+sdfec_mend,die_area_um2,21347.9
+sdfec_mend,excepted_endpoints,8
+sdfec_mend,exceptions,4
+sdfec_mend,hold_slack_ns,0.010687
+sdfec_mend,max_delays_ns,0.5
+sdfec_mend,period_ns,1
+sdfec_mend,power_mw,110.862
+sdfec_mend,setup_slack_ns,0.061438
+sdfec_mend,synth_cells,38157
+sdfec_mend,timed_endpoints,38028
+sdfec_mend,wire_length_um,507130
