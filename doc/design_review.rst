@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it.
 Each finding below was shown with a failing case, and the plan was changed where a fix is given.
-Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, findings 17 and 18 from the LAST_STATUS change of release 1.1, findings 19 and 20 from a reading of release 1.1, findings G1 to G3 from the review of the plan of the 1.2 GHz grade (release 2.0), findings S1 to S5 from the review of the spare-cell plan (release 2.1), findings E1 to E5 from the review of the plan of the metal-only change (release 2.2), findings P1 to P4 from the review of the plan of the gated memory clocks (release 3.0), findings C1 to C5 from the review of the plan of the compact outline (release 3.1), and findings R1 and R2 from a reading of release 3.1, mended in release 3.2.
+Findings 11 to 13 come from a second reading of the plan and the requirements, findings 14 to 16 from a reading of release 1.0, findings 17 and 18 from the LAST_STATUS change of release 1.1, findings 19 and 20 from a reading of release 1.1, findings G1 to G3 from the review of the plan of the 1.2 GHz grade (release 2.0), findings S1 to S5 from the review of the spare-cell plan (release 2.1), findings E1 to E5 from the review of the plan of the metal-only change (release 2.2), findings P1 to P4 from the review of the plan of the gated memory clocks (release 3.0), findings C1 to C5 from the review of the plan of the compact outline (release 3.1), and findings R1 and R2 from a reading of release 3.1, mended in releases 1.2, 3.2 and 3.3.
 The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), model test, own check or sign-off run that covers each finding.
 
 .. table:: Findings
@@ -200,13 +200,13 @@ The last column names the testbench run (``+test=NAME`` of ``tb/sdfec_tb.sv``), 
                                                              the rebuilt check, and an aspect window of 4.5
                                                              to 5.0 in the floorplan check
    R1  After a core reset, power-up included, the   high     the ingress loads from beat 0 after every core bench runs framing and governor of
-       ingress discards up to the next llr_last, so          reset, and a codeword cut by a reset is        release 3.2, which fail on 3.1's
-       a source that starts or goes on at beat 0             dropped by the early-last rule and counted as  RTL, model framing test
-       loses its first framed codeword and no error          one framing error (release 3.2)
-       is counted
-   R2  The status beat resamples the cap in force   medium   the status takes the cap sampled with the      bench run governor of release 3.2,
-       in the stop cycle, so a CONTROL write or AXI          cap-reached copies, which the stop decision    CONTROL written at A + 150, A +
-       reset that completes at the edge that ends            uses (release 3.2)                             152 and A + 154 and an AXI reset
-       cycle 150 reports cap 8 for a codeword that                                                          at A + 152
-       cap 1 stopped
+       ingress discards up to the next llr_last, so          reset, and a codeword cut by a reset is        releases 1.2, 3.2 and 3.3, which
+       a source that starts or goes on at beat 0             dropped by the early-last rule and counted as  fail on the RTL of 1.1, 3.0 and
+       loses its first framed codeword and no error          one framing error (releases 1.2, 3.2 and 3.3)  3.1, in the sign-off of runs 26,
+       is counted                                                                                           24 and 27, model framing test
+   R2  The status beat resamples the cap in force   medium   the status takes the cap sampled with the      bench run governor of releases
+       in the stop cycle, so a CONTROL write or AXI          cap-reached copies, which the stop decision    1.2, 3.2 and 3.3, CONTROL written
+       reset that completes at the edge that ends            uses (releases 1.2, 3.2 and 3.3)               at A + 150, A + 152 and A + 154
+       cycle 150 reports cap 8 for a codeword that                                                          and an AXI reset at A + 152, in
+       cap 1 stopped                                                                                        the sign-off of runs 26, 24 and 27
    === ============================================ ======== ============================================== ==================================

@@ -2,6 +2,8 @@ Integration notes
 =================
 
 The macro ``sdfec`` is placed eight times in a row, west to east, with each copy's east edge abutting the next copy's west edge.
+A row is built of one offered release: release 1.2 at 1.0 GHz or release 3.3 at 1.2 GHz in the slot of 321.408 x 66.420 um, or release 3.2 at 1.2 GHz in the outline of 285.12 x 62.64 um (sections Releases 1.2 and 3.3, and Release 3.2).
+Releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 are superseded and not for integration, because they keep the two RTL faults of ``doc/releases.rst``, section Superseded releases, and their sections below stand for a top that still holds one of them.
 The chain pins of the two edges lie at identical offsets and on identical layers, so chain_e_* of one copy meets chain_w_* of the next with no routing.
 The flow writes the GDS, the final netlist, the SPEF and the routed DEF of 1.0 under ``build/flow/final/``, ``make eco`` those of 1.1 under ``build/eco/final/`` and ``make grade`` those of the 1.2 GHz grade (release 2.0) under ``build/grade/final/``.
 The SDC of each mode stands in ``constraints/``, and the grade's func constraints in ``grade/constraints/``.
@@ -297,11 +299,11 @@ Like every macro figure, these rest on the macros' typical-only Liberty views.
 Release 3.2
 -----------
 
-Release 3.2 is release 3.1 with the two RTL mends of ``doc/interface.rst``, section Release 3.2.
+Release 3.2 is release 3.1 with the two RTL mends, and it supersedes 3.1.
 Its LEF and pin list equal 3.1's byte for byte, and its sign-off holds its ports, pin shapes, pin order and outline to 3.1's routed layout, so a row of 3.2 copies takes 3.1's pin positions and M8 plan.
 Two 3.2 copies were checked as a pair, and a row that mixes 3.1 and 3.2 copies was not.
 Its timing models, netlist, SPEF and spare list are its own (``views/3.2/``), because it is laid out anew.
-Firmware and the equalizer need no change, and an equalizer that sent a lone llr_last beat after each reset to open the ingress of 1.0 to 3.1 should no longer send it, since 3.2 counts that beat as a framing error.
+Firmware and the equalizer need no change, and an equalizer that sent a lone llr_last beat after each reset to open the ingress of 1.0 to 3.1 should no longer send it, since 1.2, 3.2 and 3.3 count that beat as a framing error.
 
 .. table:: Two copies of release 3.2 (``make mend-checks``), with those of 3.1 in brackets
 
@@ -318,6 +320,32 @@ Firmware and the equalizer need no change, and an equalizer that sent a lone llr
    =================================== ===================================================
 
 With 3.1's M8 plan the block takes 0.88% of the drop on VDD and 1.04% on VSS (run 24), which leaves 0.96% of the 2% limit to the top's own mesh.
+
+Releases 1.2 and 3.3
+--------------------
+
+Release 1.2 supersedes 1.0 and 1.1 at 1.0 GHz, and release 3.3 supersedes 2.0 to 3.0 at 1.2 GHz, each with the two RTL mends of 3.2.
+Their LEF and pin list equal those of 1.0 to 3.0 byte for byte, and their sign-off holds ports, pin shapes, pin order and outline to 1.0's and 3.0's routed layouts, so a copy of either takes the place of a copy of the release it supersedes, with the M8 plan of section Power.
+Their timing models, netlist, SPEF and SDC are their own (``views/1.2/`` and ``views/3.3/``), because each is laid out anew, and 3.3 also has its own spare list.
+Release 1.2 has no spare cells, as 1.0 and 1.1 have none.
+Both have shift-mode timing models beside the func ones, so a top times scan shift across copies from the views.
+A row that mixes releases was not checked as a pair.
+
+.. table:: Two copies of release 1.2 and of release 3.3 (``make mend12-checks``, ``make mend33-checks``)
+
+   =================================== ======================== ========================
+   Figure                              Release 1.2              Release 3.3
+   =================================== ======================== ========================
+   chain setup at SS, Liberty          +590.7 ps, depth[0]      +382.3 ps, iterations[0]
+   chain hold at FF, Liberty           +92.5 ps, estimate[1]    +91.5 ps, estimate[4]
+   east clk after the west copy's      at most 92.5 ps          at most 91.4 ps
+   east clk before the west copy's     at most 590.7 ps         at most 382.3 ps
+   flat against Liberty                within 1.3 ps            within 1.8 ps
+   views against flat timing of a copy 1.1, 1.4 and 1.4 ps      1.2, 1.3 and 1.5 ps
+   abutment                            21 of 21 chain pins      21 of 21 chain pins
+   =================================== ======================== ========================
+
+With 1.0's M8 plan the block takes 1.55% of the drop on VDD and 1.08% on VSS in 1.2 (run 26), and 1.32% and 1.00% in 3.3 (run 27).
 
 Resets
 ------

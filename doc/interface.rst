@@ -411,14 +411,18 @@ Release 3.0 has the ports, clocks, reset rules, register map and cycle figures o
 It is a new base layer, in which FREEZE is part of the RTL and every spare cell is unused, and the clock pin of each memory port is gated by that port's own enable (``plan.rst``, section Gated memory clocks).
 The gates change no port, no register and no cycle count, so firmware written for 2.2 runs on 3.0 unchanged.
 
-Release 3.2
------------
+Releases 1.2, 3.2 and 3.3
+-------------------------
 
-Release 3.2, the current base, is release 3.1 with the framing after a core reset and the cap of the status beat as described in the sections above.
-Its ports, pins, outline, clocks, register map and cycle figures are those of release 3.1, which has the function of release 3.0 in a smaller outline (``plan.rst``, section Compact outline (release 3.1)).
-Releases 1.0 to 3.1 differ from it in two points.
+Releases 1.2, 3.2 and 3.3 frame after a core reset and take the cap of the status beat as the sections above describe.
+Each has the ports, pins, outline, clocks, register map and cycle figures of the release that it is built on:
+
+- Release 1.2 is built on release 1.1, at 1.0 GHz in the outline, pins and pin order of release 1.0.
+- Release 3.2 is built on release 3.1, which has the function of release 3.0 at 1.2 GHz in a smaller outline (``plan.rst``, section Compact outline (release 3.1)).
+- Release 3.3 is built on release 3.0, FREEZE at 0x004 included, at 1.2 GHz in the outline, pins and pin order of releases 1.0 to 3.0.
+
+The mends add no port or register and change no cycle count.
+Releases 1.0 to 3.1, which these three supersede, differ from them in two points.
 
 - After a core reset, power-up included, the ingress of releases 1.0 to 3.1 starts discarding and counts no error, so it drops every beat up to and including the next beat with llr_last. When no codeword was cut by the reset, the first correctly framed codeword after it is dropped.
 - Releases 1.0 to 3.1 take the cap of the status beat at the edge after the stop decision's sample, in the stop cycle. A CONTROL write that completes exactly at the edge that ends cycle 150 of the last iteration, or an AXI reset whose domain reset sets CONTROL back at that edge, can then report a cap in the status beat, and so in LAST_STATUS, that did not stop the codeword.
-
-The mends add no port or register and change no cycle count.

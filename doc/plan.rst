@@ -763,17 +763,23 @@ Hold at FF is the least margin, 5.4 ps at posterior 1's read enable, while the f
 The stop path gains 43 ps, since the hold buffers that held it back in 3.0 are no longer put in before routing, and the lanes keep the grade's worst setup path at sign-off.
 The spare plan of 2.1 is placed again with its 10 um reach and gives 145 clusters, and the clock structure is 3.0's, with the chain registers within 13 ps.
 
-Mended ingress and status cap (release 3.2)
--------------------------------------------
+Mended ingress and status cap (releases 1.2, 3.2 and 3.3)
+---------------------------------------------------------
 
-Release 3.2 changes two registers of release 3.1 (``interface.rst``, Release 3.2).
+Releases 1.2, 3.2 and 3.3 change the same two registers, by ``mend/framing_status.patch`` on the RTL of releases 1.1, 3.1 and 3.0 in that order (``interface.rst``, Releases 1.2, 3.2 and 3.3).
 The ingress's framing register takes 0 (loading) at a core reset instead of 1 (discarding), so that the ingress counts beat 0 from the first beat after the reset.
 The controller gains a 4-bit register that samples the cap in force at every edge, as the cap-reached copies do, and the status beat takes its cap from it in the stop cycle instead of from the cap in force.
 Neither change reaches a timing path of the plan: the framing register keeps its cone, and the new register sits between the cap multiplexer and the status register, which had a whole cycle before it.
 
-Release 3.2 is laid out anew from synthesis by 3.1's flow, settings and outline, not changed as an ECO on 3.1's routed database.
-A metal-only change on 3.1's spares would meet the frozen check's reading of every new V1 cut as a change of M1, which keeps 2.2 open, and an ECO in every layer would leave a database that no make target rebuilds from the RTL.
-3.1's flow took the new RTL from synthesis to GDS in 267 s of stage time (run 24), and its pin step keeps 3.0's order, so the new layout keeps 3.1's ports, pin shapes, pin order and outline, which the sign-off's frozen table holds against 3.1's routed DEF.
+Each release is laid out anew from synthesis, not changed as an ECO on a routed database.
+1.0's layout has no spare cells for a metal-only change.
+On the spares of 3.0 or 3.1 such a change would meet the frozen check's reading of every new V1 cut as a change of M1, which keeps 2.2 open, and an ECO in every layer would leave a database that no make target rebuilds from the RTL.
+Release 1.2 is laid out by 1.0's flow at 1.0 GHz (``make mend12``), release 3.2 by 3.1's flow (``make mend``) and release 3.3 by 3.0's flow at 1.2 GHz (``make mend33``), each with the settings and outline of that flow and the ports, pins and pin order of the release that it is built on.
+3.1's flow took the new RTL from synthesis to GDS in 267 s of stage time (run 24), and its pin step keeps 3.0's order, so 3.2 keeps 3.1's ports, pin shapes, pin order and outline, which the sign-off's frozen table holds against 3.1's routed DEF.
+
+3.3's flow differs from 3.0's in its fill stage alone (``mend/flow33/fill.tcl``), which repairs hold and setup on the routed extraction by 3.1's routed repair step (``tools/routed_repair.tcl``), to a hold margin of 10 ps and a setup target of 12 ps, where 3.0's fill stage repaired setup alone.
+The first layout of 3.3 (run 25) kept 8.4 ps of hold at scan_in[0] into a spare flop on the flow's extraction, and the sign-off read the same path at -0.2 ps.
+The routed repair added one cell, after which the flow read 11.0 ps of hold and 22.4 ps of setup (run 27).
 
 .. table:: Release 3.2 (run 24) against release 3.1 (run 23)
 
@@ -791,5 +797,5 @@ A metal-only change on 3.1's spares would meet the frozen check's reading of eve
    spare clusters                       145                 148
    ==================================== =================== ===================
 
-The figures are those of ``runs/27_mend_layout.rst``.
+The figures are those of ``runs/27_mend_layout.rst``, and those of 1.2 and 3.3 are in ``runs/28_mend_1_2.rst`` and ``runs/29_mend_3_3.rst``.
 The two layouts differ in placement throughout, since synthesis orders the netlist anew, and the differences in the table are of that order, not of the two registers.

@@ -1,11 +1,24 @@
 Releases
 ========
 
-Hiiumaa-SDFEC has eight releases.
-Releases 1.0 to 3.0 are laid out in the slot of release 1.0 in the row, with the outline, pins and pin order of 1.0, and releases 3.1 and 3.2 in a smaller outline of their own, with 3.0's pin order.
+Hiiumaa-SDFEC has ten releases, three of which are offered for integration.
+
+.. table:: Offered releases
+
+   ======= ======== ==================================== ====================================
+   Release clk      Slot                                 Supersedes
+   ======= ======== ==================================== ====================================
+   1.2     1.0 GHz  321.408 x 66.420 um, pins of 1.0     1.0 and 1.1
+   3.3     1.2 GHz  321.408 x 66.420 um, pins of 1.0     2.0, 2.1, 2.2 and 3.0
+   3.2     1.2 GHz  285.12 x 62.64 um, pin order of 3.0  3.1
+   ======= ======== ==================================== ====================================
+
+Each offered release has the same LEF and pin list as the releases that it supersedes, byte for byte, so it takes their place in a row without a change of floorplan or abutment.
+Releases 1.0, 1.1, 2.0, 2.1, 2.2, 3.0 and 3.1 are superseded and not for integration (section Superseded releases), and their records, configurations and views stay as released.
 Release 1.0 is the design at 1.0 GHz, and release 1.1 adds the LAST_STATUS register to it as an ECO on its routed database.
-Release 2.0 is the 1.2 GHz speed grade, release 2.1 the grade with spare cells in its base layers, release 2.2 the first metal-only fix on those spares, release 3.0 the grade's next base layer, with its memory clocks gated, release 3.1 release 3.0 in an outline 16.3% smaller, and release 3.2 release 3.1 with two RTL faults mended, laid out anew.
-Each release has its own sign-off configuration, build folder and hand-off views, and ``make signoff`` rebuilds and signs off all eight from a clean checkout.
+Release 2.0 is the 1.2 GHz speed grade, release 2.1 the grade with spare cells in its base layers, release 2.2 the first metal-only fix on those spares, release 3.0 the grade's next base layer, with its memory clocks gated, and release 3.1 release 3.0 in an outline 16.3% smaller.
+Releases 1.2, 3.3 and 3.2 are 1.1, 3.0 and 3.1 with two RTL faults mended, each laid out anew.
+Each release has its own sign-off configuration, build folder and hand-off views, and ``make signoff`` rebuilds and signs off all ten from a clean checkout.
 Every figure in this section is that of the release's layout run in ``runs/README.rst``, whose record is named below, unless it names another run.
 
 .. table:: Releases
@@ -15,12 +28,14 @@ Every figure in this section is that of the release's layout run in ``runs/READM
    ======= ============================= ======= ====== ========================== ================== ==============
    1.0     ``sdfec.toml``                e718e97 run 5  ``10_release.rst``         ``build/flow``     ``views/``
    1.1     ``sdfec_eco.toml``            429a9a1 run 6  ``11_eco_last_status.rst`` ``build/eco``      ``views/1.1/``
+   1.2     ``sdfec_mend.toml``           50d3a0c run 26 ``28_mend_1_2.rst``        ``build/mend12``   ``views/1.2/``
    2.0     ``sdfec_1200.toml``           e6911c6 run 10 ``14_grade_layout.rst``    ``build/grade``    ``views/2.0/``
    2.1     ``sdfec_1200_spare.toml``     22d3f95 run 15 ``16_spare_layout.rst``    ``build/spare``    ``views/2.1/``
    2.2     ``sdfec_1200_eco.toml``       ea1852d run 16 ``18_freeze_eco.rst``      ``build/freeze``   ``views/2.2/``
    3.0     ``sdfec_1200_lp.toml``        de17cc4 run 19 ``19_lp_layout.rst``       ``build/lp``       ``views/3.0/``
    3.1     ``sdfec_1200_compact.toml``   b87cb96 run 23 ``25_compact_layout.rst``  ``build/compact``  ``views/3.1/``
    3.2     ``sdfec_1200_mend.toml``      e849564 run 24 ``27_mend_layout.rst``     ``build/mend``     ``views/3.2/``
+   3.3     ``sdfec_1200_lp_mend.toml``   0ad64e3 run 27 ``29_mend_3_3.rst``        ``build/mend33``   ``views/3.3/``
    ======= ============================= ======= ====== ========================== ================== ==============
 
 Release 1.0
@@ -30,7 +45,7 @@ Release 1.0 is the design at commit e718e97, recorded in ``runs/10_release.rst``
 The RTL of 1.0 is frozen at commit 0e19781, and the outline is fixed at 321.408 by 66.420 um.
 ``signoff/sdfec.toml`` signs it off, and its hand-off views stand in ``views/``.
 
-Release 1.0 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
+Release 1.0 is superseded by release 1.2 and is not for integration (section Superseded releases).
 
 Release 1.1
 -----------
@@ -42,7 +57,7 @@ Its design is commit 429a9a1, where the RTL, constraints and flow scripts of 1.0
 The ECO takes the whole cone of the AXI read path, 779 gates added and 631 removed for one register (design review, finding 20).
 A change that kept the 1.0 read multiplexer and added a last select stage would need far fewer cells, and a metal-only change of this size would not fit in spare cells.
 
-Release 1.1 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
+Release 1.1 is superseded by release 1.2 and is not for integration (section Superseded releases).
 
 Release 2.0
 -----------
@@ -54,7 +69,7 @@ Its figures are those of run 10 (``runs/14_grade_layout.rst``), the layout of co
 The grade builds from copies and from the files of ``grade/`` and ``tools/grade/``, so the inputs of 1.0 and 1.1 are unchanged by it.
 Its views stand in ``views/2.0/``.
 
-Release 2.0 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
+Release 2.0 is superseded by release 3.3 and is not for integration (section Superseded releases).
 
 Release 2.1
 -----------
@@ -74,7 +89,7 @@ Release 2.2 is the only metal-only fix made on it so far.
 Hold repair put 71 buffers and an inverter on the scan outputs of spare flops in run 15, since the flops are left free of dont_touch for the clock tree builder.
 The floorplan and scan check holds each spare flop's cell, place, clock and chain, but not what its scan hop carries.
 
-Release 2.1 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
+Release 2.1 is superseded by release 3.3 and is not for integration (section Superseded releases).
 
 Release 2.2
 -----------
@@ -99,7 +114,7 @@ The clusters grid041 and grid022 are left unused, where the router could not clo
 
 The edit list of 2.2 and the equivalence of its reference netlist need 2.1's routed layout and its sign-off timing, which take CI past its time, so they run in ``make signoff``, and CI runs 2.2's bench and unit tests alone.
 
-Release 2.2 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
+Release 2.2 is superseded by release 3.3 and is not for integration (section Superseded releases).
 
 Release 3.0
 -----------
@@ -128,7 +143,7 @@ On the final layout the stop path keeps 66.1 ps of setup slack at SS against 93.
 Its extra logic level at placement (8 cells against 7) is a second buffer that the timing-driven placement put on the abort term's 21-load net, and synthesis built the same cone in both releases.
 Release 3.1 repairs the macro inputs' hold on the routed layout's extraction, and the abort term is still not registered for each read group.
 
-Release 3.0 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
+Release 3.0 is superseded by release 3.3 and is not for integration (section Superseded releases).
 
 Release 3.1
 -----------
@@ -143,18 +158,15 @@ Release 3.1 has 82 hold buffers at the macro inputs against 447 in 3.0, and its 
 It has 145 spare clusters, and its SLVT share is 10.4%.
 A 3.1 copy does not abut a 3.0 copy, since its chain pins stand 1.92 um lower and its height differs (``doc/integration.rst``, Release 3.1).
 
-Release 3.1 keeps both RTL faults that release 3.2 mends, the first codeword lost after a core reset and a status cap that can disagree with the stop (section Release 3.2).
+Release 3.1 is superseded by release 3.2 and is not for integration (section Superseded releases).
 
 Release 3.2
 -----------
 
-Release 3.2 is release 3.1 with two faults of the RTL mended (``doc/interface.rst``, Release 3.2).
-After a core reset, power-up included, the ingress of 1.0 to 3.1 discards every beat up to and including the next llr_last, so a source that starts its stream, or goes on after a reset of the block alone, loses its first correctly framed codeword, and no error is counted.
-The ingress of 3.2 loads from beat 0 after every core reset, and a codeword cut by a reset is dropped by the early-last rule and counts one framing error.
-The status beat of 1.0 to 3.1 takes the cap in force in the stop cycle, one edge after the stop decision's sample, so a CONTROL write or an AXI reset that completes at the edge that ends cycle 150 gives a status cap, and a LAST_STATUS, that did not stop the codeword.
-In 3.2 the status takes the cap of the decision's own sample.
+Release 3.2 is release 3.1 with the two RTL mends of section Superseded releases.
+Its ingress loads from beat 0 after every core reset, a codeword cut by a reset is dropped by the early-last rule and counts one framing error, and its status takes the cap of the stop decision's own sample (``doc/interface.rst``).
 
-Its RTL is 3.1's with ``mend/framing_status.patch`` (the ingress's reset value and a 4-bit register of the decision's cap) and its bench 3.1's with ``mend/bench.patch``, which extends the framing and governor runs so that both fail on 3.1's RTL and pass on 3.2's (``tb/README.rst``, Release 3.2).
+Its RTL is 3.1's with ``mend/framing_status.patch`` (the ingress's reset value and a 4-bit register of the decision's cap) and its bench 3.1's with ``mend/bench.patch``, which extends the framing and governor runs so that both fail on 3.1's RTL and pass on 3.2's (``runs/27_mend_layout.rst``).
 It is laid out anew from synthesis by 3.1's flow and settings in 3.1's outline (``make mend``, folder ``build/mend``), and its frozen table keeps 3.1's ports, pin shapes, pin order and outline, so a row of 3.2 copies takes 3.1's pin positions and M8 plan.
 ``signoff/sdfec_1200_mend.toml`` signs it off, and its figures are those of run 24 (``runs/27_mend_layout.rst``), the layout of commit e849564, and of ``make mend-checks`` on it.
 Its views stand in ``views/3.2/``, with 3.1's LEF and pin list byte for byte, and the GDS and the SPEF of each corner given by their digests.
@@ -162,6 +174,39 @@ No ECO script or metal change was made for 3.2, so none stands in the tree for i
 
 Release 3.2 has 76 hold buffers at the macro inputs against 3.1's 82, its stop path keeps 129.9 ps against 109.0 ps, it has 148 spare clusters, and its SLVT share is 9.7%.
 Setup at SS keeps 19.3 ps against 26.1 ps in 3.1, at hd_ready into the egress buffer, and hold at FF 7.6 ps against 5.4 ps.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.0 with the RTL and bench of release 3.2, which are 3.0's patched source with ``mend/framing_status.patch`` and ``mend/bench.patch``, since 3.1 added no patch.
+It is laid out anew from synthesis by 3.0's flow and settings in 3.0's outline (``make mend33``, folder ``build/mend33``), and its frozen table keeps 3.0's ports, pin shapes, pin order and outline, so a 3.3 copy takes the place of a copy of 1.0 to 3.0 with 3.0's M8 plan.
+Its fill stage (``mend/flow33/fill.tcl``) repairs hold and setup on the routed extraction by the routed repair step of 3.1 at 3.1's hold margin of 10 ps, where 3.0's repaired setup alone, because the first layout, run 25, kept 8.4 ps of hold at scan_in[0] on the flow's extraction and the sign-off read it at -0.2 ps (``runs/29_mend_3_3.rst``).
+``signoff/sdfec_1200_lp_mend.toml`` signs it off, and its figures are those of run 27, the layout of commit 0ad64e3, and of ``make mend33-checks`` on it.
+Its views stand in ``views/3.3/``, 3.2's set with 3.0's LEF and pin list byte for byte, and the GDS and the SPEF of each corner given by their digests.
+
+Release 3.3 keeps setup at SS of 32.6 ps against 3.0's 11.0 ps, and hold at FF of 7.0 ps, at scan_in[12], against 9.2 ps.
+It has 312 hold buffers at the macro inputs against 3.0's 447, since its placement and global route repair them as 3.0's do, 144 spare clusters against 146, and an SLVT share of 9.5% against 12.9%.
+Its stop path was not traced.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the two RTL mends, ``mend/framing_status.patch`` applied after ``eco/last_status.patch``, at 1.0 GHz.
+Its bench is 1.1's with ``mend/bench_1_2.patch``, 3.2's additions carried to 1.1's bench, which has no FREEZE, and its eleven runs are 1.1's (``runs/28_mend_1_2.rst``).
+It is laid out anew from synthesis by 1.0's flow and settings in 1.0's outline (``make mend12``, folder ``build/mend12``), and its frozen table keeps 1.0's ports, pin shapes, pin order and outline, so a 1.2 copy takes the place of a 1.0 or 1.1 copy with 1.0's M8 plan.
+``signoff/sdfec_mend.toml`` signs it off against the limits of 1.0, and its figures are those of run 26, the layout of commit 50d3a0c, and of ``make mend12-checks`` on it.
+Its views stand in ``views/1.2/``: 1.0's set with shift timing models, the netlist, the SDC of each mode and the digests of the GDS and the SPEF of each corner, and with 1.0's LEF and pin list byte for byte.
+It has no spare cells, as 1.0 and 1.1 have none.
+
+Release 1.2 keeps setup at SS of 61.4 ps against 1.1's 43.1 ps and hold at FF of 10.7 ps against 12.5 ps, and draws 110.9 mW in the workload, as 1.1 does.
+
+Superseded releases
+-------------------
+
+Releases 1.0 to 3.1 keep two faults of the RTL, so they are not for integration.
+After a core reset, power-up included, their ingress discards every beat up to and including the next llr_last, so a source that starts its stream, or goes on after a reset of the block alone, loses its first correctly framed codeword, and no error is counted.
+Their status beat takes the cap in force in the stop cycle, one edge after the stop decision's sample, so a CONTROL write or an AXI reset that completes at the edge that ends cycle 150 gives a status cap, and a LAST_STATUS, that did not stop the codeword.
+Their configurations, records and views stay as released, and ``make signoff`` still rebuilds and signs them off.
 
 Targets and measured results
 ----------------------------
@@ -280,6 +325,43 @@ The slacks are at each release's own clocks, those of the first row.
    hold buffers at macro inputs  none               82 (3.0: 447)            76                       make compact-records
    ============================= ================== ======================== ======================== ==========================
 
+.. table:: Targets and measured results, releases 1.2 and 3.3
+
+   ============================= ================== ======================== ======================== ==========================
+   Target                        Limit              1.2, run 26              3.3, run 27              Measured by
+   ============================= ================== ======================== ======================== ==========================
+   clk and axi_clk               as specified       1.000 ns, 2.000 ns       0.833 ns, 1.666 ns       sign-off limits
+   cycles                        614, 176, 24, 2    517, 151, 20, 2          517, 151, 20, 2          sign-off bench
+   setup at SS, func             0 ps               +61.4 ps                 +32.6 ps                 sign-off
+   hold at FF, func              0 ps               +10.7 ps (+19.4 at SS)   +7.0 ps (+24.3 at SS)    sign-off
+   setup and hold, shift         0 ps               +425.5 ps, +10.7 ps      +421.0 ps, +7.0 ps       sign-off
+   output setup at SS            0 ps               +271.0 ps                +107.9 ps                sign-off
+   output register insertion     about 260 ps (G1)                           227.6 ps at SS           own output clock check
+   clock insertion, every corner 350 ps             253 ps at SS             242 ps at SS             own clock check, sign-off
+   clock skew over flops         80 ps              55 ps                    39 ps                    own clock check
+   chain register spread         25 ps              3 ps                     2 ps                     own clock check
+   static IR drop                2% per rail        1.55% VDD, 1.08% VSS     1.32% VDD, 1.00% VSS     sign-off
+   SLVT share                    28% of cells       3.6%                     9.5%                     own check
+   routing layers                M1 to M7           M2 to M7, pins on M7     M2 to M7, pins on M7     sign-off routing
+   DRC, LVS                      clean              clean, DRC on 130 of     clean, DRC on 121 of     sign-off, DRC draws
+                                                    231 windows              231 windows
+   placed cells                  about 50,000       47,552                   48,455 (1,728 spare)     sign-off
+   outline                       about 5:1, 46%     321.4 x 66.4 um, 46.5%   the same, 46.5%          fixed at freeze, own check
+   line and branch coverage      90%                100%, 99.2%              100%, 99.6%              sign-off
+   mutants caught                26 of 30, 14 of 20 29 of 30, 19 of 20       28 of 30, 20 of 20       sign-off
+   power in the workload         none (1.2), 112 mW 110.9 mW                 108.9 mW                 sign-off
+                                 (3.3)
+   Liberty against flat timing   10 ps              1.1, 1.4, 1.4 ps (func   1.2, 1.3, 1.5 ps (func   own Liberty checks
+                                                    and shift)               and shift)
+   two copies, chain setup       0 ps               +590.7 ps                +382.3 ps                own pair timing check
+   two copies, chain hold        0 ps               +92.5 ps                 +91.5 ps                 own pair timing check
+   clock offset between copies   none               92.5 ps late, 590.7 ps   91.4 ps late, 382.3 ps   own pair timing check
+                                                    early                    early
+   abutment                      pin for pin        21 of 21 chain pins      21 of 21 chain pins      own abutment check
+   spare clusters                about 100 (plan)   none                     144                      own floorplan check
+   hold buffers at macro inputs  none               266                      312 (3.0: 447)           lp/hold_buffers.py
+   ============================= ================== ======================== ======================== ==========================
+
 .. table:: Spare cells and engineering changes
 
    ========================= ================ ========== ================ ================== ================ ===================
@@ -305,6 +387,7 @@ Its DRC figure is that of the draws in ``runs/20_drc_windows_3_0.rst``.
 The figures of 2.2 are those of run 16 and ``make freeze-checks`` on its layout, the Liberty figures with the timing models of ``eco/freeze/model_fix.py``.
 Its layers are from ``eco/freeze/gds_compare.py`` on the 2.1 and 2.2 GDS.
 The figures of 3.2 are those of run 24 and ``make mend-checks`` on its layout, and its DRC figure is that of the draws in ``runs/27_mend_layout.rst``.
+The figures of 1.2 and 3.3 are those of runs 26 and 27 and of ``make mend12-checks`` and ``make mend33-checks``, and their DRC figures are those of the draws in their records.
 
 DRC windows
 -----------
@@ -335,26 +418,30 @@ The 33 windows left on 1.1 hold fill and taps alone or lie under the memories, w
    3.2     15    174 of 203 windows, every      29 windows, one branch   no judged marker ``runs/27_mend_layout.rst``
                  window that holds a memory     buffer of the memory
                  clock gate among them          clocks among them
+   1.2     4     130 of 231 windows             101 windows              no judged marker ``runs/28_mend_1_2.rst``
+   3.3     4     121 of 231 windows             110 windows, 90, 142 and no judged marker ``runs/29_mend_3_3.rst``
+                                                144 among them
    ======= ===== ============================== ======================== ================ =======================================
 
 Mutant survivors
 ----------------
 
 Eight mutants of the 1.0 and 1.1 draws survive the bench, and the grade's draw has one, the same fault as a survivor of 1.0, which 3.0's draw leaves too.
-The draw of 3.2 leaves the two survivors of 3.0's draw, that fault and a posterior write enable stuck at 1 behind its write gate (``tb/README.rst``, Release 3.0).
+The draws of 3.2 and 3.3 leave the two survivors of 3.0's draw, that fault and a posterior write enable stuck at 1 behind its write gate (``tb/README.rst``, Release 3.0), and that of 1.2 the two survivors of 1.1's default draw, the same lane fault and control mutant 111.
 Each changes internal state that no port or register of the specification can show, as ``tb/README.rst`` argues for each, and the sign-off could not prove them equivalent.
 
 Equivalence of the final netlist
 --------------------------------
 
 The sign-off's equivalence of the RTL and the final netlist rests on 20,000 random cycles for a few compare points of u_governor.group_count, whose final netlist its synthesized one matches at every point.
-There are 9 such points in 1.0 and 1.1, 6 in 2.0, 7 in 2.1, 5 in 3.0 and 3.1 and 8 in 3.2.
+There are 9 such points in 1.0 and 1.1, 13 in 1.2, 6 in 2.0, 7 in 2.1, 5 in 3.0 and 3.1, 8 in 3.2 and 6 in 3.3.
 The netlist-to-netlist equivalence of 1.1 proves every point, because the ECO keeps the 1.0 gates of every unchanged cone.
 
 Release runs
 ------------
 
 Each release run is ``make signoff`` from a clean clone of the commit named, with an empty build folder (and an empty home where the table says so), outside any other folder of the project.
+No release run covers releases 1.2 and 3.3 yet, and their verdicts are those of their own sign-off runs in ``runs/28_mend_1_2.rst`` and ``runs/29_mend_3_3.rst``.
 
 .. table:: Release runs, newest first
 
@@ -431,7 +518,7 @@ The README lists the main targets, and the table below gives every target of the
    ================================ ======================================================================================
    Target                           Result
    ================================ ======================================================================================
-   ``make ci``                      the test command: the benches of 1.0, 1.1 and 3.0 by ``signoff``; for the grade and
+   ``make ci``                      the test command: the benches of 1.0, 1.1, 1.2, 3.0 and 3.3 by ``signoff``; for the grade and
                                     for release 3.2 the bench, mutants and coverage; for release 3.2 its flow through
                                     placement with the floorplan and scan check and the spare items, its placed checks,
                                     the early sign-off run on its placed database and equivalence of its placed netlist;
@@ -499,24 +586,35 @@ The README lists the main targets, and the table below gives every target of the
    ``make mend-views``              the hand-off views of 3.2, its netlist, SDC, spare list and the digests of its GDS and
                                     SPEF into ``views/3.2/``
    ``make mend-checks``             the project's own checks on the 3.2 layout, as ``make compact-checks``
-   ``make signoff``                 the whole flow, the ECO, the grade, releases 2.1 to 3.2 and the views of all eight,
+   ``make mend12``                  release 1.2: 1.1's sources with ``mend/framing_status.patch`` and
+                                    ``mend/bench_1_2.patch``, and 1.0's flow and outline, to GDS, in ``build/mend12``
+   ``make mend12-views``            the hand-off views of 1.2, its shift models, netlist, SDC and the digests of its GDS
+                                    and SPEF into ``views/1.2/``
+   ``make mend12-checks``           the project's own checks on the 1.2 layout, as ``make checks``, with the floorplan
+                                    check and the shift models against flat shift timing
+   ``make mend33``                  release 3.3: 3.0's sources with the patches of 3.2, and 3.0's flow and outline with
+                                    the fill stage of ``mend/flow33/``, to GDS, in ``build/mend33``
+   ``make mend33-views``            the hand-off views of 3.3, as ``make mend-views``, into ``views/3.3/``
+   ``make mend33-checks``           the project's own checks on the 3.3 layout, as ``make lp-checks``
+   ``make signoff``                 the whole flow, the ECO, the grade, releases 2.1 to 3.3 and the views of all ten,
                                     then ``signoff run`` on ``signoff/sdfec.toml``, ``signoff/sdfec_eco.toml``,
                                     ``signoff/sdfec_1200.toml``, ``signoff/sdfec_1200_spare.toml``,
                                     ``signoff/sdfec_1200_eco.toml``, ``signoff/sdfec_1200_lp.toml``,
-                                    ``signoff/sdfec_1200_compact.toml`` and ``signoff/sdfec_1200_mend.toml`` two at a
+                                    ``signoff/sdfec_1200_compact.toml``, ``signoff/sdfec_1200_mend.toml``,
+                                    ``signoff/sdfec_mend.toml`` and ``signoff/sdfec_1200_lp_mend.toml`` two at a
                                     time (logs in ``build/signoff-logs``), ``make checks``, ``make eco-checks``,
                                     ``make equiv-eco``, ``make grade-checks``, ``make spare-checks``,
                                     ``make freeze-checks``, ``make equiv-freeze``, ``make lp-checks``,
-                                    ``make lp-units-test``, ``make lp-gate-check-test``, ``make compact-checks`` and
-                                    ``make mend-checks``
+                                    ``make lp-units-test``, ``make lp-gate-check-test``, ``make compact-checks``,
+                                    ``make mend-checks``, ``make mend12-checks`` and ``make mend33-checks``
    ``make test-checks``             each own check run once on an input made bad on purpose, which it must fail
    ================================ ======================================================================================
 
 CI runs the placed-flow checks, the early sign-off and the placed-netlist equivalence on release 3.2, which ran on 3.1 before it, on 3.0 before that and on 2.1 earlier.
 The flow of 3.2 is 3.1's, 3.0's in its own outline, with its own utilization and density targets and the pin and lane steps of ``compact/flow/``, and the layouts of 2.1, 3.0 and 3.1 are frozen as released.
 The one placement of 3.2 therefore covers the grade's flow, the spare step, the gate step, the compact outline and their checks within CI's time, and ``make signoff`` still rebuilds and signs off 2.0 to 3.1 in full.
-The bench, mutants and coverage run on 3.2's RTL, and 3.0's locked bench runs alone on 3.0's RTL, which 3.1 shares.
-The sign-off's gate-level runs, power, DRC draw and layout checks of all eight releases, and the own checks on the routed layouts, run in ``make signoff`` alone.
+The bench, mutants and coverage run on 3.2's RTL, 3.0's locked bench runs alone on 3.0's RTL, which 3.1 shares, and the benches of 1.2 and 3.3 run alone on their RTL.
+The sign-off's gate-level runs, power, DRC draw and layout checks of all ten releases, and the own checks on the routed layouts, run in ``make signoff`` alone.
 CI runs its parts in six lanes, each a serial make with its log in ``build/ci-logs``, after the patched sources and the folder of 3.2 are made, so that no target is built by two lanes.
 3.2's synthesis and placement take 8 threads and run beside its bench, mutants and coverage and the grade's, each signed off at ``-j 3``; the placed checks and the released benches follow placement, and the last unit benches and the macro clock checker's runs follow the placed checks.
 From a clean clone of commit e849564 with an empty build folder and home, ``.ci/run`` passed its six lanes in 5 min 56 s, the longest lane (the released benches) in 4 min 38 s, with a sign-off run of 3.1 at ``-j 5`` beside it.

@@ -25,7 +25,7 @@ The chosen rule counts the cut codeword's remaining beats as one framing error, 
 Runs that show them
 -------------------
 
-``mend/bench.patch`` makes the monitor's ingress model load from beat 0 after every reset and extends the framing and governor runs (``tb/README.rst``, Release 3.2).
+``mend/bench.patch`` makes the monitor's ingress model load from beat 0 after every reset and extends the framing and governor runs (``tb/README.rst``, Releases 1.2, 3.2 and 3.3).
 Each was run in Verilator with ``+period_ns=0.833`` on four RTL copies: 3.1's (``build/lp/src/rtl``), 3.1's with each mend alone, and 3.2's.
 
 .. table:: Extended runs on each RTL
@@ -59,6 +59,7 @@ Layout
 
 No ECO was made: the layout is 3.1's flow from synthesis on the new RTL, whose stages took 267 s together, 151 s of them in detailed routing.
 The routed stage found setup at +13.4 ps and hold at -26.3 ps, -22.8 ps at the macro inputs, and its repair added 309 cells and ended at +12.5 ps and +10.1 ps on the flow's extraction (``build/mend/fill/eco.txt``).
+The routed figures are the timer's estimate before the extraction was read, since ``extract_parasitics`` alone does not bring the wires into the timer, while the repaired figures are the extraction's (``29_mend_3_3.rst``).
 
 The sign-off's main lines::
 
