@@ -343,7 +343,7 @@ The slacks are at each release's own clocks, those of the first row.
    static IR drop                2% per rail        1.55% VDD, 1.08% VSS     1.32% VDD, 1.00% VSS     sign-off
    SLVT share                    28% of cells       3.6%                     9.5%                     own check
    routing layers                M1 to M7           M2 to M7, pins on M7     M2 to M7, pins on M7     sign-off routing
-   DRC, LVS                      clean              clean, DRC on 130 of     clean, DRC on 121 of     sign-off, DRC draws
+   DRC, LVS                      clean              clean, DRC on 142 of     clean, DRC on 142 of     sign-off, DRC draws
                                                     231 windows              231 windows
    placed cells                  about 50,000       47,552                   48,455 (1,728 spare)     sign-off
    outline                       about 5:1, 46%     321.4 x 66.4 um, 46.5%   the same, 46.5%          fixed at freeze, own check
@@ -418,9 +418,10 @@ The 33 windows left on 1.1 hold fill and taps alone or lie under the memories, w
    3.2     15    174 of 203 windows, every      29 windows, one branch   no judged marker ``runs/27_mend_layout.rst``
                  window that holds a memory     buffer of the memory
                  clock gate among them          clocks among them
-   1.2     4     130 of 231 windows             101 windows              no judged marker ``runs/28_mend_1_2.rst``
-   3.3     4     121 of 231 windows             110 windows, 90, 142 and no judged marker ``runs/29_mend_3_3.rst``
-                                                144 among them
+   1.2     5     142 of 231 windows             89 windows               no judged marker ``runs/28_mend_1_2.rst``
+   3.3     6     142 of 231 windows             89 windows, window 142   no judged marker ``runs/29_mend_3_3.rst``
+                                                with a memory clock gate
+                                                in 3.0 among them
    ======= ===== ============================== ======================== ================ =======================================
 
 Mutant survivors
@@ -442,6 +443,7 @@ Release runs
 
 Each release run is ``make signoff`` from a clean clone of the commit named, with an empty build folder (and an empty home where the table says so), outside any other folder of the project.
 No release run covers releases 1.2 and 3.3 yet, and their verdicts are those of their own sign-off runs in ``runs/28_mend_1_2.rst`` and ``runs/29_mend_3_3.rst``.
+In a clean clone of commit 7b0dbb6 with an empty build folder and home, ``make mend12-views mend33-views`` rebuilt both with DEFs byte-equal to runs 26 and 27 and left the checkout clean, and their ``rebuilt`` checks passed.
 
 .. table:: Release runs, newest first
 

@@ -74,8 +74,8 @@ Of the RTL compare points, 13 of ``u_governor.group_count`` rest on 64 random ru
 DRC draws
 ---------
 
-Three further draws ran on the GDS of this run, each ``signoff run signoff/sdfec_mend.toml --only drc --seed N -j 2 --out build/drc-mend12/sN``, and ``scripts/drc_windows.py --die 321.408 66.42`` named the windows of each from its clipped window files.
-The seeds are the first three of the record of the release that this one supersedes, since the windows of a draw follow the layout as well as the seed.
+Four further draws ran on the GDS of this run, each ``signoff run signoff/sdfec_mend.toml --only drc --seed N -j 2 --out build/drc-mend12/sN``, and ``scripts/drc_windows.py --die 321.408 66.42`` named the windows of each from its clipped window files.
+The seeds are the first four of the record of 1.1, which this release supersedes, since the windows of a draw follow the layout as well as the seed.
 
 .. table:: DRC draws
 
@@ -86,12 +86,18 @@ The seeds are the first three of the record of the release that this one superse
    2           --seed 29              47      39  86             0                 31,025
    3           --seed 34              47      28  114            0                 31,427
    4           --seed 42              47      16  130            0                 32,384
+   5           --seed 35              47      12  142            0                 33,012
    =========== ====================== ======= === ============== ================= ==================
 
-The draws checked 130 of the die's 231 windows with no judged marker, and 101 windows were reached by no draw.
+The draws checked 142 of the die's 231 windows with no judged marker, and 89 windows were reached by no draw.
+
+Rebuild
+-------
+
+In a clean clone of commit 7b0dbb6 with an empty build folder and home, ``make mend12-views mend33-views`` rebuilt the layout from synthesis with the final DEF byte-equal to this run's (c3befd2e10df) and left the checkout clean, and ``signoff run signoff/sdfec_mend.toml --only rebuilt`` passed 12 of 12.
 
 Not checked
 -----------
 
-- DRC in the 101 windows that no draw reached (section DRC draws).
+- DRC in the 89 windows that no draw reached (section DRC draws).
 - A row that mixes 1.2 copies with copies of 2.0 to 3.3 was not timed as a pair.

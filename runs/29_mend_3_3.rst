@@ -79,8 +79,8 @@ The hold buffers at the macro inputs are counted by ``lp/hold_buffers.py`` on ea
 DRC draws
 ---------
 
-Three further draws ran on the GDS of this run, each ``signoff run signoff/sdfec_1200_lp_mend.toml --only drc --seed N -j 2 --out build/drc-mend33/sN``, and ``scripts/drc_windows.py --die 321.408 66.42`` named the windows of each from its clipped window files.
-The seeds are the first three of the record of the release that this one supersedes, since the windows of a draw follow the layout as well as the seed.
+Five further draws ran on the GDS of this run, each ``signoff run signoff/sdfec_1200_lp_mend.toml --only drc --seed N -j 2 --out build/drc-mend33/sN``, and ``scripts/drc_windows.py --die 321.408 66.42`` named the windows of each from its clipped window files.
+The seeds are the first five of the record of 3.0, which this release supersedes, since the windows of a draw follow the layout as well as the seed.
 
 .. table:: DRC draws
 
@@ -91,14 +91,21 @@ The seeds are the first three of the record of the release that this one superse
    2           --seed 22              47      30  77             0                 35,264
    3           --seed 7               47      25  102            0                 34,172
    4           --seed 25              47      19  121            0                 32,826
+   5           --seed 8               47      14  135            0                 33,975
+   6           --seed 15              47      7   142            0                 32,616
    =========== ====================== ======= === ============== ================= ==================
 
-The draws checked 121 of the die's 231 windows with no judged marker, and 110 windows were reached by no draw, among them windows 90, 142 and 144, which held a memory clock gate or one of its buffers in 3.0.
+The draws checked 142 of the die's 231 windows with no judged marker, and 89 windows were reached by no draw, among them window 142, which held a memory clock gate in 3.0.
+
+Rebuild
+-------
+
+In a clean clone of commit 7b0dbb6 with an empty build folder and home, ``make mend12-views mend33-views`` rebuilt the layout from synthesis with the final DEF byte-equal to this run's (13e575a6b4bc) and left the checkout clean, and ``signoff run signoff/sdfec_1200_lp_mend.toml --only rebuilt`` passed 13 of 13.
 
 Not checked
 -----------
 
-- DRC in the 110 windows that no draw reached (section DRC draws).
+- DRC in the 89 windows that no draw reached (section DRC draws).
 - A row that mixes 3.3 copies with copies of 1.2 or of 2.0 to 3.0 was not timed as a pair.
 - The stop path was not traced as it was for 3.0 and 3.2.
 - The fill stage of 3.1 and 3.2 (``compact/flow/fill.tcl``) reads its first routed figures after ``extract_parasitics`` alone, which leaves the timer on its estimate, so the routed setup and hold of runs 23 and 24 in their ``eco.txt`` and records are not the extraction's. Their repaired figures and their sign-off are not affected, and 3.3's stage writes and reads the SPEF first.
